@@ -167,11 +167,13 @@ Option parsing
 --------------
 
 The engine walks the option bytes from byte 0 as kind and length pairs, up to
-``opt_len`` bytes and at most 8 options. Kind 0 ends the walk. Kind 1 takes one
-byte. Every other kind takes the number of bytes in its length byte. A length
+``opt_len`` bytes (40 when ``opt_len`` is above 40) and at most 8 options,
+each kind 1 and unknown kind counting as one. Kind 0 ends the walk and is not
+counted. Kind 1 takes one byte. Every other kind takes the number of bytes in its length byte. A length
 below 2, or one that runs past ``opt_len``, ends the walk, and the options
 before it stand. The first option of each kind counts, and only with its
-exact length:
+exact length. A first option of a known kind with another length is skipped
+by its length and hides later options of that kind:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +367,8 @@ These rules hold for SYN-RECEIVED and states 4 to 10.
 7. SYN-RECEIVED: if SND.UNA < SEG.ACK =< SND.NXT the state becomes ESTABLISHED,
    an ESTABLISHED event is sent, and processing goes on in ESTABLISHED. Otherwise
    the command is RST with sequence SEG.ACK and the CCB is unchanged.
-8. ACK. With ``SEG.ACK > SND.NXT`` the command is ACK and nothing else changes.
+8. ACK. With ``SEG.ACK > SND.NXT`` the command is ACK, nothing else changes
+   and the rules below are skipped.
    With ``SND.UNA < SEG.ACK``, SND.UNA' = SEG.ACK. SND.WND' = SEG.WND when
    ``SND.UNA < SEG.ACK``, or when SEG.ACK = SND.UNA and SEG.SEQ = RCV.NXT. This
    replaces SND.WL1 and SND.WL2, which the CCB has no room for: an
@@ -373,7 +376,8 @@ These rules hold for SYN-RECEIVED and states 4 to 10.
    RFC 9293 when segments are reordered. A segment with SEQ 1,100 and WND 8,000
    that arrives before one with SEQ 1,000 and WND 0, both with the same ACK,
    leaves SND.WND at 0, where RFC 9293 leaves 8,000. The transmit side's
-   window probe recovers. ``peer_update`` is set when either rule applied.
+   window probe recovers. ``peer_update`` is set when either rule applied,
+   even if the value written is the old one.
 9. Our FIN is acknowledged when SEG.ACK = SND.NXT after rule 8. Then
    FIN-WAIT-1 becomes FIN-WAIT-2, CLOSING becomes TIME-WAIT and LAST-ACK becomes
    CLOSED.
@@ -434,7 +438,7 @@ Commands
        challenge ACK, 0 and 7 are never sent
    * - ``engine``
      - [5:3]
-     - engine index
+     - engine index, the engine's own ``engine_id``
    * - ``slot``
      - [15:6]
      - connection slot
@@ -452,7 +456,8 @@ Commands
      - ``ts_ok'``: echo ``tsecr``
    * - ``peer_update``
      - [31]
-     - SND.UNA or SND.WND moved
+     - SND.UNA or SND.WND was written (rule 8 of the synchronized states, or
+       SYN-SENT rule 3)
    * - ``ack_no``
      - [63:32]
      - RCV.NXT'; with RST, the acknowledgement number
@@ -473,7 +478,8 @@ DELIVER asks the DMA to place the tag's payload at sequence
 ``ack_no - pay_len - fin`` and then passes to the transmit side, which
 acknowledges by its own policy. ACK asks for an acknowledgement now. UPDATE
 tells the transmit side the new SND.UNA and SND.WND, and counts duplicate
-ACKs. RST asks for ``<SEQ=peer_ack><ACK=ack_no><CTL=RST,ACK>``. DROP only frees
+ACKs. RST asks for ``<SEQ=peer_ack><ACK=ack_no><CTL=RST,ACK>``, and every RST
+command has ``ack_no`` = SEG.SEQ + SEG.LEN of the segment that caused it. DROP only frees
 the buffer. A RST command has ``window``, ``tsecr``, ``peer_wnd`` and the
 flags at 0. A DROP has every field after ``tag`` at 0.
 
@@ -580,6 +586,27 @@ Unloaded latency
 A descriptor that reaches an idle engine is admitted in the next cycle, or
 one later when that cycle would be exactly 5 after the previous admission. Its
 command leaves the engine 8 or 9 cycles after the descriptor reached it.
+
+Unloaded latency at the top
+---------------------------
+
+The figures below hold with empty windows and buffers, every credit at hand
+and the outputs ready. A descriptor whose first beat is taken at ``desc0`` or
+``desc1`` in cycle t is presented to its engine in cycle t + 3 when the engine
+belongs to the port's own group (port 0 with group A, port 1 with group B),
+and in cycle t + 4 when it crosses the spine to the other group. The cycles
+are spent in the port register, the window and the dispatch register, and
+across the spine in one more register. An extension beat that is taken in
+cycle t + 1 reaches the engine one cycle after its first beat. A later
+extension beat holds the descriptor in the window until it arrives.
+
+A command that an engine raises on ``cmd_valid`` in cycle c is presented on
+``cmd0`` or ``cmd1`` in cycle c + 3, after the command buffer, the merge
+register and the port register. Together with the engine's 8 or 9 cycles, a
+descriptor taken in cycle t gives its command at the top pins in cycle t + 14
+or t + 15 when its engine is in the port's own group, and in cycle t + 15 or
+t + 16 across the spine. An event that an engine of group A raises in cycle c
+is presented on ``evt`` in cycle c + 4, and one of group B in cycle c + 5.
 
 Register ring
 =============
@@ -716,11 +743,13 @@ Resets
 
 Each reset input is asynchronous, active low, and must be held for at least
 24 ns, three ring periods. Each domain synchronizes its own reset and uses
-synchronous resets behind it. Every crossing end is held in reset while its
-own domain is in reset and while it sees, through a synchronizer, that the
-far domain's logic is in reset. On leaving reset each end loads its reference
-toggle from the synchronized far toggle, so a request can be seen only after
-both ends are out of reset.
+synchronous resets behind it. Every crossing end is held while its own
+domain is in reset and while it sees, through a synchronizer, that the far
+domain's logic is in reset. A held end neither sends nor takes a request and
+copies the far end's synchronized toggle, so no difference between the toggles
+is left when it is released, and a request pending at a reset of either
+domain is dropped. The toggles are cleared only while both domains are in
+reset.
 
 .. list-table::
    :header-rows: 1
