@@ -1,0 +1,13 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $::env(ENGINE_LEF)
+read_def $::env(PICTURE_DEF)
+
+# cells and outlines only, since the rails and the mesh would hide them
+set hidden {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+  lappend hidden -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$hidden $::env(PICTURE)

@@ -1,0 +1,68 @@
+.PHONY: top-floorplan top-place top-pictures check-floorplan clean-top
+
+TOP := $(BUILD)/top
+TOP_NETLIST ?= $(BUILD)/synth/rxe_top/netlist.v
+TOP_SDC := constraints/rxe_top_func.sdc
+
+# The engine's own abstract once its flow has written one (the first line of
+# ABSTRACT_READY names the LEF), else the estimate.
+ifneq ($(wildcard $(ENGINE)/ABSTRACT_READY),)
+TOP_ENGINE_LEF := $(shell head -n 1 $(ENGINE)/ABSTRACT_READY)
+TOP_ENGINE_OUTLINE := $(ENGINE)/1_floorplan.def
+TOP_ENGINE_LIB := $(wildcard $(ENGINE)/rxe_engine_ss.lib)
+else
+TOP_ENGINE_LEF := $(TOP)/rxe_engine_estimate.lef
+TOP_ENGINE_OUTLINE := $(TOP)/rxe_engine_estimate.def
+TOP_ENGINE_LIB :=
+endif
+TOP_ENGINE_VIEW := $(TOP)/rxe_engine_view.lef
+
+$(TOP)/rxe_engine_estimate.lef $(TOP)/rxe_engine_estimate.def &: flow/top/engine_estimate.tcl
+	mkdir -p $(TOP)
+	tclsh flow/top/engine_estimate.tcl $(TOP)/rxe_engine_estimate.lef $(TOP)/rxe_engine_estimate.def
+
+$(TOP_ENGINE_VIEW): $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) flow/top/engine_view.tcl
+	mkdir -p $(TOP)
+	tclsh flow/top/engine_view.tcl $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) $@
+
+# top layout, one database and DEF for each stage
+TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN=rxe_top \
+  NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) ENGINE_LEF=$(TOP_ENGINE_VIEW) ENGINE_LIB=$(TOP_ENGINE_LIB)
+
+# stage, previous stage
+define top_stage
+$(TOP)/$(1).inputs: FORCE | $(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW))
+	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC),THREADS=$(THREADS))
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$(TOP_ENV) STAGE_IN=$(if $(2),$(TOP)/$(2).odb) STAGE_OUT=$(TOP)/$(1) \
+	  $(LAYOUT) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
+endef
+
+TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_repair 7_detail_place
+$(eval $(call top_stage,1_floorplan,))
+$(eval $(call top_stage,2_pins,1_floorplan))
+$(eval $(call top_stage,3_power,2_pins))
+$(eval $(call top_stage,4_scan_swap,3_power))
+$(eval $(call top_stage,5_global_place,4_scan_swap))
+$(eval $(call top_stage,6_repair,5_global_place))
+$(eval $(call top_stage,7_detail_place,6_repair))
+
+top-floorplan: $(TOP)/3_power.odb
+top-place: $(TOP)/7_detail_place.odb
+
+# picture of the placed top, drawn by OpenROAD from the DEF
+$(TOP)/rxe_top_placed.png: $(TOP)/7_detail_place.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(TOP_ENGINE_VIEW) \
+	  PICTURE_DEF=$(TOP)/7_detail_place.def PICTURE=$@ \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
+
+top-pictures: $(TOP)/rxe_top_placed.png
+
+# floorplan and scan targets of the placed engine and top
+check-floorplan: $(ENGINE)/10_detail_place.odb $(TOP)/7_detail_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(ENGINE)/10_detail_place.def \
+	  --top $(TOP)/7_detail_place.def --lef $(TOP_ENGINE_VIEW)
+
+clean-top:
+	rm -f $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).*) $(TOP)/rxe_engine_*.lef $(TOP)/rxe_engine_*.def \
+	  $(TOP)/rxe_top_placed.png $(TOP)/picture.log
