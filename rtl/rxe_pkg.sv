@@ -174,4 +174,45 @@ package rxe_pkg;
     logic [CCB_BITS-1:0] data;
   } ring_request_t;
 
+  // engine pipeline
+  typedef struct packed {
+    logic sack_permitted;
+    logic ws_present;
+    logic [3:0] ws;
+    logic [15:0] mss;
+    logic ts_present;
+    logic [31:0] tsval;
+  } option_result_t;
+
+  typedef struct packed {
+    logic punt;
+    logic acceptable;
+    logic paws_fail;
+    logic seq_eq_nxt;
+    logic seq_le_nxt;
+    logic una_lt_ack;
+    logic ack_gt_nxt;
+    logic ack_eq_una;
+    logic ack_eq_nxt;
+    logic ts_newer;
+    logic data_fits;
+    logic data_in_order;
+    logic data_fills;
+    logic wnd_zero;
+  } compare_result_t;
+
+  typedef struct packed {
+    logic segment;
+    logic command;
+    logic [2:0] opcode;
+    logic notify;
+    logic [3:0] code;
+    logic fin;
+    logic psh;
+    logic peer_update;
+    logic [31:0] sequence_number;
+    logic [11:0] tag;
+    logic [SLOT_BITS-1:0] slot;
+  } decision_t;
+
 endpackage
