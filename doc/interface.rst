@@ -408,7 +408,9 @@ Engine registers and field updates
 
 A field update from the ring is admitted like a segment and passes the same
 read, forwarding and write-back, so it takes effect in order with the
-segments around it. It gives no command and no event.
+segments around it. It gives no command and no event, but it is admitted only
+with a command and an event credit at hand, like a segment, so it waits while
+the outputs are held.
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +537,8 @@ Events
      - the state changed; ``state`` gives the new one
    * - 5
      - PUNT
-     - firmware takes the segment and its buffer; ``info[30:0]`` is SEG.SEQ[30:0]
+     - firmware takes the segment and its buffer; ``info[30:0]`` is
+       SEG.SEQ[30:0], and ``state`` is the unchanged state
    * - 6
      - BAD_ENGINE
      - a descriptor named an engine not below ``NUM_ENGINES`` and was dropped;
@@ -705,7 +708,8 @@ Registers
      - 0x00011
      - SEG_COUNT
      - RO, core side
-     - segments processed, wrapping
+     - segments processed, punted ones included, counted as each completes;
+       wrapping
    * - engine
      - 0x00012
      - DROP_COUNT
@@ -848,6 +852,9 @@ partition edge. It has no parameter, and takes its index from ``engine_id``.
      - 1, 5, 5
      -
      - scan chains 0 to 3 on ``clk_core``, 4 on ``clk_ring``
+
+An extension beat reaches the engine in the cycle right after its first beat
+on the same port, and the engine admits the descriptor on its first beat.
 
 The top holds 4 commands and 2 events for each engine. An engine starts with
 4 command credits and 2 event credits, spends one of each at admission, and
