@@ -595,20 +595,21 @@ Unloaded latency at the top
 
 The figures below hold with empty windows and buffers, every credit at hand
 and the outputs ready. A descriptor whose first beat is taken at ``desc0`` or
-``desc1`` in cycle t is presented to its engine in cycle t + 3 when the engine
+``desc1`` in cycle t is presented to its engine in cycle t + 4 when the engine
 belongs to the port's own group (port 0 with group A, port 1 with group B),
-and in cycle t + 4 when it crosses the spine to the other group. The cycles
-are spent in the port register, the window and the dispatch register, and
-across the spine in one more register. An extension beat that is taken in
-cycle t + 1 reaches the engine one cycle after its first beat. A later
-extension beat holds the descriptor in the window until it arrives.
+and in cycle t + 5 when it crosses the spine to the other group. The cycles
+are spent in the port register, the window, the choice register and the
+dispatch register, and across the spine in one more register. An extension
+beat that is taken in cycle t + 1 reaches the engine one cycle after its first
+beat. A later extension beat holds the descriptor in the window until it
+arrives.
 
 A command that an engine raises on ``cmd_valid`` in cycle c is presented on
 ``cmd0`` or ``cmd1`` in cycle c + 3, after the command buffer, the merge
 register and the port register. Together with the engine's 8 or 9 cycles, a
-descriptor taken in cycle t gives its command at the top pins in cycle t + 14
-or t + 15 when its engine is in the port's own group, and in cycle t + 15 or
-t + 16 across the spine. An event that an engine of group A raises in cycle c
+descriptor taken in cycle t gives its command at the top pins in cycle t + 15
+or t + 16 when its engine is in the port's own group, and in cycle t + 16 or
+t + 17 across the spine. An event that an engine of group A raises in cycle c
 is presented on ``evt`` in cycle c + 4, and one of group B in cycle c + 5.
 
 Register ring

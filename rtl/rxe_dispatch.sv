@@ -98,15 +98,16 @@ module rxe_dispatch
 
   // selection
   logic second_beat;
-  logic [ENTRIES-1:0] second_slot;
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] chosen;
   logic [ENTRIES-1:0] leave;
-  logic chosen_any;
   logic chosen_long;
   logic [NUM_ENGINES-1:0] chosen_engine;
-  logic [FIRST_BITS-1:0] chosen_first;
-  logic [EXT_BITS-1:0] second_ext;
+
+  // choice register, one cycle ahead of the data
+  logic [ENTRIES-1:0] take_first;
+  logic [ENTRIES-1:0] take_ext;
+  logic [NUM_ENGINES-1:0] take_engine;
 
   // oldest eligible entry
   always_comb begin
@@ -129,18 +130,14 @@ module rxe_dispatch
 
   always_comb begin
     chosen_engine = '0;
-    chosen_first = '0;
-    second_ext = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       chosen_engine = chosen_engine | (entry_engine[i] & {NUM_ENGINES{chosen[i]}});
-      chosen_first = chosen_first | (entry_first[i] & {FIRST_BITS{chosen[i]}});
-      second_ext = second_ext | (entry_ext[i] & {EXT_BITS{second_slot[i]}});
     end
   end
 
-  assign chosen_any = chosen != '0;
+  // a long entry leaves with its extension beat, one cycle after its choice
   assign chosen_long = (chosen & entry_long) != '0;
-  assign leave = (chosen & ~entry_long) | (second_beat ? second_slot : '0);
+  assign leave = (chosen & ~entry_long) | (second_beat ? take_first : '0);
 
   // order per engine
   always_comb begin
@@ -268,37 +265,56 @@ module rxe_dispatch
     end
   end
 
-  // dispatch register
-  logic dispatch_clk;
-  desc_ext_t ext_beat;
-
-  assign ext_beat.ext = 1'b1;
-  assign ext_beat.zero = '0;
-  assign ext_beat.opt = second_ext;
-
-  rxe_clock_gate dispatch_gate (
-    .clk(clk),
-    .enable(chosen_any | second_beat),
-    .test_enable(scan_en),
-    .gated_clk(dispatch_clk)
-  );
-
-  always_ff @(posedge dispatch_clk) begin
-    engine_data <= second_beat ? ext_beat : {1'b0, chosen_first};
-  end
-
+  // choice register
   always_ff @(posedge clk) begin
     if (reset) begin
-      engine_valid <= '0;
+      take_engine <= '0;
       second_beat <= 1'b0;
     end else begin
-      engine_valid <= second_beat ? engine_valid : chosen_engine;
+      take_engine <= second_beat ? take_engine : chosen_engine;
       second_beat <= chosen_long;
     end
   end
 
   always_ff @(posedge clk) begin
-    second_slot <= chosen;
+    take_first <= chosen;
+    take_ext <= second_beat ? take_first : '0;
+  end
+
+  // dispatch register
+  // The data mux follows the choice register, because the choice also drives
+  // the credit and order updates and would be too late with 255 more loads. An
+  // entry that has left can be taken again while the mux reads it, but it is
+  // written only at the end of that cycle, so the mux sees its old contents.
+  logic dispatch_clk;
+  logic [DESC_BITS-1:0] taken_data;
+
+  always_comb begin
+    taken_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      taken_data[FIRST_BITS-1:0] = taken_data[FIRST_BITS-1:0] | (entry_first[i] & {FIRST_BITS{take_first[i]}});
+      taken_data[EXT_BITS-1:0] = taken_data[EXT_BITS-1:0] | (entry_ext[i] & {EXT_BITS{take_ext[i]}});
+    end
+    taken_data[DESC_BITS-1] = take_ext != '0;
+  end
+
+  rxe_clock_gate dispatch_gate (
+    .clk(clk),
+    .enable(take_engine != '0),
+    .test_enable(scan_en),
+    .gated_clk(dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    engine_data <= taken_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_valid <= '0;
+    end else begin
+      engine_valid <= take_engine;
+    end
   end
 
   // credit counters

@@ -102,7 +102,8 @@ module rxe_engine
     .req_valid(req_valid),
     .req(req),
     .req_done(req_done),
-    .req_rdata(req_rdata)
+    .req_rdata(req_rdata),
+    .scan_en(scan_en)
   );
 
   // input buffers

@@ -16,21 +16,24 @@ module rxe_merge #(
 
   logic [SOURCES-1:0] after_last;
   logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] masked_first;
+  logic [SOURCES-1:0] valid_first;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] after_grant;
   logic [WIDTH-1:0] granted_data;
   logic load;
   logic data_clk;
 
-  // round robin, starting after the last source served
+  // Round robin, starting after the last source served. The grant is plain
+  // gates rather than a choice, so that an unknown pointer after power-up
+  // gives an unknown grant in simulation as it does in the netlist.
+  assign masked = source_valid & after_last;
+  assign masked_first = masked & (~masked + 1'b1);
+  assign valid_first = source_valid & (~source_valid + 1'b1);
+  assign grant = masked_first | (valid_first & {SOURCES{masked == '0}});
+  assign after_grant = ~(grant | (grant - 1'b1));
+
   always_comb begin
-    masked = source_valid & after_last;
-    if (masked != '0) begin
-      grant = masked & (~masked + 1'b1);
-    end else begin
-      grant = source_valid & (~source_valid + 1'b1);
-    end
-    after_grant = ~(grant | (grant - 1'b1));
     granted_data = '0;
     for (int source = 0; source < SOURCES; source++) begin
       granted_data = granted_data | (source_data[source] & {WIDTH{grant[source]}});

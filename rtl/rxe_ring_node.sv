@@ -21,10 +21,13 @@ module rxe_ring_node
   output logic req_valid,
   output ring_request_t req,
   input  logic req_done,
-  input  logic [191:0] req_rdata
+  input  logic [191:0] req_rdata,
+  input  logic scan_en
 );
 
   localparam int DATA_WORDS = CCB_BITS / RING_BITS;
+  // the top's node has only single-word registers behind it
+  localparam int HELD_WORDS = TOP_NODE ? 1 : DATA_WORDS;
   localparam logic [19:0] FIRST_CORE_REGISTER = 20'h00010;
   localparam logic [19:0] LAST_CORE_REGISTER = 20'h0003F;
   localparam logic [19:0] SLOTS = 20'd1024;
@@ -101,7 +104,7 @@ module rxe_ring_node
   // held request, stable while the crossing is busy
   logic [2:0] held_op;
   logic [19:0] held_address;
-  logic [DATA_WORDS-1:0][RING_BITS-1:0] held_data;
+  logic [HELD_WORDS-1:0][RING_BITS-1:0] held_data;
 
   // header decode
   logic header_hit;
@@ -195,15 +198,23 @@ module rxe_ring_node
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (header_word) begin
-      packet_known <= header_known;
-      packet_read <= header_read;
-      packet_ring_read <= header.op == RING_REG_READ && header_ring_register;
-      packet_id_read <= header.address == REG_ID;
-      packet_snapshot_hit <= header_hit_snapshot;
-      packet_words <= header_words;
-    end
+  logic header_clk;
+  logic held_clk;
+
+  rxe_clock_gate header_gate (
+    .clk(clk_ring),
+    .enable(header_word),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    packet_known <= header_known;
+    packet_read <= header_read;
+    packet_ring_read <= header.op == RING_REG_READ && header_ring_register;
+    packet_id_read <= header.address == REG_ID;
+    packet_snapshot_hit <= header_hit_snapshot;
+    packet_words <= header_words;
   end
 
   always_ff @(posedge clk_ring) begin
@@ -214,19 +225,34 @@ module rxe_ring_node
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (header_collect) begin
-      held_op <= header.op;
-      held_address <= header.address;
-    end
+  rxe_clock_gate held_gate (
+    .clk(clk_ring),
+    .enable(header_collect),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_op <= header.op;
+    held_address <= header.address;
   end
 
-  for (genvar word = 0; word < DATA_WORDS; word++) begin : collect
-    always_ff @(posedge clk_ring) begin
-      if (data_word && collecting && data_words == 3'(word)) begin
-        held_data[word] <= ring_in_data;
-      end
+  for (genvar word = 0; word < HELD_WORDS; word++) begin : collect
+    logic word_clk;
+    logic [RING_BITS-1:0] data;
+
+    rxe_clock_gate word_gate (
+      .clk(clk_ring),
+      .enable(data_word && collecting && data_words == 3'(word)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      data <= ring_in_data;
     end
+
+    assign held_data[word] = data;
   end
 
   // trailer status
@@ -272,18 +298,24 @@ module rxe_ring_node
   end
 
   // core end
-  logic [DATA_WORDS-1:0][RING_BITS-1:0] snapshot;
+  logic [HELD_WORDS-1:0][RING_BITS-1:0] snapshot;
+  logic snapshot_clk;
 
   assign req_valid = request_pending & ~return_busy;
   assign request_take = req_done & req_valid;
   assign req.op = held_op;
   assign req.address = held_address;
-  assign req.data = held_data;
+  assign req.data = CCB_BITS'(held_data);
 
-  always_ff @(posedge clk_core) begin
-    if (request_take) begin
-      snapshot <= req_rdata;
-    end
+  rxe_clock_gate snapshot_gate (
+    .clk(clk_core),
+    .enable(request_take),
+    .test_enable(scan_en),
+    .gated_clk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= req_rdata[HELD_WORDS*RING_BITS-1:0];
   end
 
   // outgoing word
@@ -292,7 +324,7 @@ module rxe_ring_node
   logic [31:0] out_data;
 
   assign ring_register = packet_id_read ? {24'd0, id_extra, node_id} : {30'd0, busy, core_open};
-  assign snapshot_words = {{(8 - DATA_WORDS){32'd0}}, snapshot};
+  assign snapshot_words = {{(8 - HELD_WORDS){32'd0}}, snapshot};
 
   always_comb begin
     out_data = ring_in_data;

@@ -520,7 +520,8 @@ module rxe_top
     .req_valid(top_req_valid),
     .req(top_req),
     .req_done(top_req_done),
-    .req_rdata({{(CCB_BITS - RING_BITS){1'b0}}, top_rdata})
+    .req_rdata({{(CCB_BITS - RING_BITS){1'b0}}, top_rdata}),
+    .scan_en(scan_en)
   );
 
   // the count of port 1 is sampled across the spine

@@ -8,6 +8,7 @@ import sys
 ROW_PAIR_UM = 0.54
 MACRO_ORIENTS = {"N", "FN"}
 REPEATERS = re.compile(r"^(BUF|INV|HB)")
+FIRST_STAGE = re.compile(r"first_stage")
 
 
 class Lef:
@@ -369,10 +370,11 @@ class Checker:
             last = step
             while step in successor:
                 owner, pin = successor[step]
-                if owner in seen:
+                visit = owner if owner in domain else (owner, pin)
+                if visit in seen:
                     self.fail(f"scan: chain {chain} loops at {owner}")
                     break
-                seen.add(owner)
+                seen.add(visit)
                 if owner in domain:
                     domains.add(domain[owner])
                     step = (owner, "QN")
@@ -380,9 +382,13 @@ class Checker:
                     index = int(re.search(r"\d+", pin).group())
                     if index != chain:
                         self.fail(f"scan: chain {chain} enters {owner} on chain {index}")
+                    if FIRST_STAGE.search(last[0]):
+                        self.fail(f"scan: chain {chain} leaves the synchronizer stage {last[0]} for {owner}")
                     step = (owner, f"scan_out[{index}]")
                 count += 1
                 last = step
+            if FIRST_STAGE.search(last[0]):
+                self.fail(f"scan: chain {chain} ends on the synchronizer stage {last[0]}")
             if len(domains) > 1:
                 self.fail(f"scan: chain {chain} mixes the clocks {', '.join(sorted(domains))}")
             end = outputs.get(chain)
@@ -421,7 +427,8 @@ def main():
   layers       set_routing_layers in flow/engine and flow/top, DEF wires and pins
   row pairs    engine DEF outline
   scan         DEF nets from scan_in[n] through SI and QN (and repeaters) to
-               scan_out[n], clock pins traced to their port""")
+               scan_out[n], clock pins traced to their port; no chain ends on,
+               or enters an engine from, a synchronizer's first stage""")
     parser.add_argument("engine_def", help="placed DEF of rxe_engine")
     parser.add_argument("--top", help="placed DEF of rxe_top")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beyond the platform's, such as the engine's view")

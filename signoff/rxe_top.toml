@@ -11,7 +11,7 @@ sdc = ["constraints/rxe_top_shift.sdc"]
 
 [files]
 synth = "build/synth/rxe_top/netlist.v"
-def = "build/top/7_detail_place.def"
+def = "build/top/8_detail_place.def"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -117,6 +117,10 @@ initialize_floorplan -die_area [list 0 0 [{*}$microns $die_x] [{*}$microns $die_
 source $platform/openRoad/make_tracks.tcl
 routing_layers
 
+# supplies of every cell, the engines' straps included
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
 # the L of each engine in die coordinates, as two boxes
 set l_boxes {}
 dict for {index place} $plan {

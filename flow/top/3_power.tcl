@@ -1,8 +1,5 @@
 source $::env(FLOW_DIR)/top/open.tcl
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 carry only power. M7 straps reach down to the rails of the top's

@@ -26,8 +26,9 @@ if {$::env(STAGE_IN) eq ""} {
   read_db $::env(STAGE_IN)
 }
 
+# scan_en stays held at 0 as the functional constraints set it, so that the
+# shift paths are not timed at the core period
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports scan_en]
 
 # M8 and M9 carry the power mesh and have no resistance in the platform's values
 source $platform/setRC.tcl

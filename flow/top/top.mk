@@ -5,10 +5,12 @@ TOP_NETLIST ?= $(BUILD)/synth/rxe_top/netlist.v
 TOP_SDC := constraints/rxe_top_func.sdc
 
 # The engine's own abstract once its flow has written one (the first line of
-# ABSTRACT_READY names the LEF), else the estimate.
+# ABSTRACT_READY names the LEF), else the estimate. The outline is taken from
+# the placed engine that the abstract was written from, since a later engine
+# floorplan may already have moved on.
 ifneq ($(wildcard $(ENGINE)/ABSTRACT_READY),)
 TOP_ENGINE_LEF := $(shell head -n 1 $(ENGINE)/ABSTRACT_READY)
-TOP_ENGINE_OUTLINE := $(ENGINE)/1_floorplan.def
+TOP_ENGINE_OUTLINE := $(ENGINE)/10_detail_place.def
 TOP_ENGINE_LIB := $(wildcard $(ENGINE)/rxe_engine_ss.lib)
 else
 TOP_ENGINE_LEF := $(TOP)/rxe_engine_estimate.lef
@@ -35,33 +37,34 @@ $(TOP)/$(1).inputs: FORCE | $(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGIN
 	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC),THREADS=$(THREADS))
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) STAGE_IN=$(if $(2),$(TOP)/$(2).odb) STAGE_OUT=$(TOP)/$(1) \
-	  $(LAYOUT) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
+	  $(LAYOUT_TOP) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
 endef
 
-TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_repair 7_detail_place
+TOP_STAGES := 1_floorplan 2_pins 3_power 4_scan_swap 5_global_place 6_scan_stitch 7_repair 8_detail_place
 $(eval $(call top_stage,1_floorplan,))
 $(eval $(call top_stage,2_pins,1_floorplan))
 $(eval $(call top_stage,3_power,2_pins))
 $(eval $(call top_stage,4_scan_swap,3_power))
 $(eval $(call top_stage,5_global_place,4_scan_swap))
-$(eval $(call top_stage,6_repair,5_global_place))
-$(eval $(call top_stage,7_detail_place,6_repair))
+$(eval $(call top_stage,6_scan_stitch,5_global_place))
+$(eval $(call top_stage,7_repair,6_scan_stitch))
+$(eval $(call top_stage,8_detail_place,7_repair))
 
 top-floorplan: $(TOP)/3_power.odb
-top-place: $(TOP)/7_detail_place.odb
+top-place: $(TOP)/8_detail_place.odb
 
 # picture of the placed top, drawn by OpenROAD from the DEF
-$(TOP)/rxe_top_placed.png: $(TOP)/7_detail_place.odb flow/top/picture.tcl
+$(TOP)/rxe_top_placed.png: $(TOP)/8_detail_place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(TOP_ENGINE_VIEW) \
-	  PICTURE_DEF=$(TOP)/7_detail_place.def PICTURE=$@ \
+	  PICTURE_DEF=$(TOP)/8_detail_place.def PICTURE=$@ \
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1 || (tail -20 $(TOP)/picture.log; exit 1)
 
 top-pictures: $(TOP)/rxe_top_placed.png
 
 # floorplan and scan targets of the placed engine and top
-check-floorplan: $(ENGINE)/10_detail_place.odb $(TOP)/7_detail_place.odb
+check-floorplan: $(ENGINE)/10_detail_place.odb $(TOP)/8_detail_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(ENGINE)/10_detail_place.def \
-	  --top $(TOP)/7_detail_place.def --lef $(TOP_ENGINE_VIEW)
+	  --top $(TOP)/8_detail_place.def --lef $(TOP_ENGINE_VIEW)
 
 clean-top:
 	rm -f $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).*) $(TOP)/rxe_engine_*.lef $(TOP)/rxe_engine_*.def \
