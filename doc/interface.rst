@@ -360,9 +360,11 @@ These rules hold for SYN-RECEIVED and states 4 to 10.
    the command is DROP, otherwise ACK. The CCB is unchanged.
 4. RST: the state becomes CLOSED. The command is DROP and the event
    PEER_RESET.
-5. SYN: the state becomes CLOSED. The command is RST, with sequence SEG.ACK if
-   ACK is set and SND.NXT otherwise, and acknowledgement SEG.SEQ + SEG.LEN. The
-   event is SYN_RESET.
+5. SYN. When the SYN itself lies in the window (d < RCV.WND) the state becomes
+   CLOSED. The command is RST, with sequence SEG.ACK if ACK is set and SND.NXT
+   otherwise, and acknowledgement SEG.SEQ + SEG.LEN. The event is SYN_RESET.
+   A SYN below RCV.NXT is a repeat of one already taken, for example a
+   SYN-ACK that carried payload: the command is ACK and the CCB is unchanged.
 6. ACK clear: DROP.
 7. SYN-RECEIVED: if SND.UNA < SEG.ACK =< SND.NXT the state becomes ESTABLISHED,
    an ESTABLISHED event is sent, and processing goes on in ESTABLISHED. Otherwise
@@ -394,8 +396,9 @@ These rules hold for SYN-RECEIVED and states 4 to 10.
     window. Out-of-order data is not kept, and the duplicate ACK makes the peer
     send it again.
 12. FIN, when set. In ESTABLISHED, FIN-WAIT-1 and FIN-WAIT-2 the FIN is taken
-    when SEG.SEQ + pay_len equals RCV.NXT after rule 11. Then RCV.NXT' grows by
-    one, RCV.WND' shrinks by one if above 0, and ESTABLISHED becomes
+    when SEG.SEQ + pay_len equals RCV.NXT after rule 11 and RCV.WND after rule 11
+    is above 0, since the FIN takes one sequence number of the window. Then
+    RCV.NXT' grows by one, RCV.WND' shrinks by one, and ESTABLISHED becomes
     CLOSE-WAIT, FIN-WAIT-1 becomes CLOSING and FIN-WAIT-2 becomes TIME-WAIT. A
     FIN in FIN-WAIT-1 whose segment also acknowledges our FIN leads to
     TIME-WAIT. In the other states a FIN changes nothing.
@@ -423,6 +426,9 @@ the outputs are held.
        CLOSE-WAIT becomes LAST-ACK.
    * - RCV_WND (1)
      - RCV.WND' = RCV.WND + value, held at 2^30 - 1.
+
+An RCV_WND update adds to the window, so firmware that loses the answer to one,
+at a ring reset for example, reads the CCB before it sends the update again.
 
 Commands
 ========
@@ -586,8 +592,10 @@ queued, the count still grows and the event is lost.
 Unloaded latency
 ----------------
 
-A descriptor that reaches an idle engine is admitted in the next cycle, or
-one later when that cycle would be exactly 5 after the previous admission. Its
+An engine is idle when its input buffers are empty, no operation waits for
+admission, and its previous admission was at least 4 cycles ago. A descriptor
+that reaches an idle engine is admitted in the next cycle, or one later when
+that cycle would be exactly 5 after the previous admission. Its
 command leaves the engine 8 or 9 cycles after the descriptor reached it.
 
 Unloaded latency at the top
@@ -754,7 +762,10 @@ domain's logic is in reset. A held end neither sends nor takes a request and
 copies the far end's synchronized toggle, so no difference between the toggles
 is left when it is released, and a request pending at a reset of either
 domain is dropped. The toggles are cleared only while both domains are in
-reset.
+reset. The core end also stays held until the CCB scrub after a core reset
+has ended, and the ring end keeps copying the far toggle for two more ring
+cycles after it leaves reset, so that a clear still in its synchronizer
+cannot look like an answer.
 
 .. list-table::
    :header-rows: 1

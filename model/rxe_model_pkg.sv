@@ -365,7 +365,9 @@ package rxe_model_pkg;
       return result;
     end
 
-    // syn
+    // syn: one below RCV.NXT repeats a syn already taken
+    if (syn && (first.seq - ccb.high.rcv_nxt) >= 32'(ccb.low.rcv_wnd))
+      return with_command(ccb, command_from_ccb(ccb, first, engine, CMD_ACK, 1'b0, 1'b0));
     if (syn) begin
       next = ccb;
       next.low.state = ST_CLOSED;
@@ -439,7 +441,7 @@ package rxe_model_pkg;
 
     // fin
     fin_taken = 1'b0;
-    if (fin && data_end == next.high.rcv_nxt) begin
+    if (fin && data_end == next.high.rcv_nxt && next.low.rcv_wnd > 30'd0) begin
       case (next.low.state)
         ST_ESTABLISHED: begin
           next.low.state = ST_CLOSE_WAIT;
@@ -458,8 +460,7 @@ package rxe_model_pkg;
     end
     if (fin_taken) begin
       next.high.rcv_nxt = next.high.rcv_nxt + 32'd1;
-      if (next.low.rcv_wnd > 30'd0)
-        next.low.rcv_wnd = next.low.rcv_wnd - 30'd1;
+      next.low.rcv_wnd = next.low.rcv_wnd - 30'd1;
     end
 
     // command

@@ -421,6 +421,11 @@ module model_selftest;
     check_result("syn-ack in window", result, expected, 1'b1, rst_command(32'd40, 32'd1501),
                  1'b1, event_expected(EVT_SYN_RESET, ST_CLOSED, 31'd0));
 
+    result = run(base, 32'd999, 32'd77, 16'd100, TCP_SYN | TCP_ACK, 16'd1, NO_OPTIONS, EPOCH);
+    check_result("repeated syn-ack with payload", result, base, 1'b1,
+                 command(CMD_ACK, 1'b0, 1'b0, 1'b0, 1'b0, 32'd1000, 16'd1000, 32'd0, 32'd10, 16'd5),
+                 1'b0, NO_EVENT);
+
     result = run(base, 32'd1200, 32'd0, 16'd0, TCP_SYN, 16'd20, NO_OPTIONS, EPOCH);
     check_result("syn in window", result, expected, 1'b1, rst_command(32'd77, 32'd1221),
                  1'b1, event_expected(EVT_SYN_RESET, ST_CLOSED, 31'd0));
@@ -673,12 +678,11 @@ module model_selftest;
     updated.low.rcv_wnd = 30'd100;
     result = run(updated, 32'd3000, 32'd800, 16'd100, TCP_FIN | TCP_ACK, 16'd100, NO_OPTIONS, EPOCH);
     expected = updated;
-    expected.high.rcv_nxt = 32'd3101;
+    expected.high.rcv_nxt = 32'd3100;
     expected.low.rcv_wnd = 30'd0;
-    expected.low.state = ST_CLOSE_WAIT;
-    check_result("fin after data filling the window", result, expected, 1'b1,
-                 command(CMD_DELIVER, 1'b1, 1'b0, 1'b0, 1'b1, 32'd3101, 16'd0, 32'd0, 32'd800, 16'd100),
-                 1'b1, event_expected(EVT_STATE, ST_CLOSE_WAIT, 31'd0));
+    check_result("fin after data filling the window is not taken", result, expected, 1'b1,
+                 command(CMD_DELIVER, 1'b0, 1'b0, 1'b0, 1'b1, 32'd3100, 16'd0, 32'd0, 32'd800, 16'd100),
+                 1'b0, NO_EVENT);
 
     result = run(base, 32'd3050, 32'd800, 16'd100, TCP_FIN | TCP_ACK, 16'd0, NO_OPTIONS, EPOCH);
     check_result("fin out of order", result, base, 1'b1,
