@@ -25,3 +25,7 @@ $(BUILD)/synth/%/reference.v: $(BUILD)/synth/%/netlist.v
 # the static engine_id and scan_en cross them from a port, so the warning is
 # let pass.
 LAYOUT_ABSTRACT = $(LAYOUT) --allow LPN-0006
+
+# The top holds scan_en at 0, and the engine's timing model was written with
+# it free, so the layout tool warns that the model may switch otherwise.
+LAYOUT_TOP = $(LAYOUT) --allow STA-3793
