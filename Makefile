@@ -8,7 +8,7 @@ ENGINE := $(BUILD)/engine
 .PHONY: all synth engine engine-abstract engine-pictures clean-engine FORCE
 all: engine-abstract engine-pictures
 
-include tools/tools.mk
+include $(wildcard tools/*.mk)
 
 # content stamps: a stamp file is rewritten only when the hash of its inputs
 # changes, so that a stage reruns on new content and never on a new date
@@ -84,3 +84,24 @@ clean-engine:
 .SECONDARY:
 
 include flow/top/top.mk
+include murphi/model.mk
+
+# floorplan and scan targets of the placed engine alone
+.PHONY: check-floorplan-engine
+check-floorplan-engine: $(ENGINE)/10_detail_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py $(ENGINE)/10_detail_place.def
+
+# hand-worked cases of the reference model
+.PHONY: model-selftest
+MODEL_SELFTEST := $(BUILD)/model_selftest
+model-selftest:
+	verilator --binary -j 2 --top-module model_selftest -Mdir $(MODEL_SELFTEST) \
+	  rtl/rxe_pkg.sv model/rxe_model_pkg.sv model/rxe_stimulus_pkg.sv tests/cases/model_selftest.sv > $(MODEL_SELFTEST).log 2>&1 \
+	  || (tail -20 $(MODEL_SELFTEST).log; exit 1)
+	$(MODEL_SELFTEST)/Vmodel_selftest > $(MODEL_SELFTEST).out || (tail -20 $(MODEL_SELFTEST).out; exit 1)
+	tail -1 $(MODEL_SELFTEST).out
+
+# the continuous-integration steps
+.PHONY: ci
+ci:
+	scripts/ci.sh

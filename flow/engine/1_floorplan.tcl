@@ -31,8 +31,9 @@ set side [expr {sqrt($l_area / (1.0 - $notch_width_share * $notch_height_share))
 
 # the macro row along the south edge must fit too: a pair of columns for each
 # two banks of 256x128 macros and one for the 256x64 macros, each pair with a
-# channel of at least 16 um, a strip of 15 um west of the row, and a band of
-# 12 um between the row and the notch
+# channel of at least 16 um plus three macro pitches that snapping may take,
+# a strip of 15 um west of the row, and a band of 12 um between the row and
+# the notch
 set large_macros 0
 set column_width 0.0
 set column_height 0.0
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
   }
 }
 set column_pairs [expr {$large_macros / 2 + 1}]
-set least_width [expr {15.0 + $column_pairs * (2 * $column_width + 16.0)}]
+set least_width [expr {15.0 + $column_pairs * (2 * $column_width + 16.0 + 3 * 0.432)}]
 set least_height [expr {($column_height + 12.0) / (1.0 - $notch_height_share)}]
 set side [expr {max($side, $least_width, $least_height)}]
 
