@@ -1,0 +1,988 @@
+  // both ports saturated over every engine, ring traffic alongside
+  task automatic test_workload(bit acks_only);
+    longint unsigned stop_cycle;
+    install_traffic(2);
+    background_stop = 1'b0;
+    stop_cycle = core_cycle + 3600;
+    fork
+      feed(0, stop_cycle, acks_only);
+      feed(1, stop_cycle, acks_only);
+      measure(acks_only ? "ack_throughput_mseg_s" : "throughput_mseg_s", 300, 3000);
+      background_ring();
+      begin
+        while (core_cycle < stop_cycle)
+          cycles(1);
+        background_stop = 1'b1;
+      end
+    join
+    note($sformatf("ring retries during traffic: %0d", ring_retries));
+  endtask
+
+  // one connection back to back, at every spacing, and on both ports at once
+  task automatic test_forwarding();
+    install_t list [$];
+    int single;
+    int other;
+    int pair;
+    int stream;
+    int retries;
+    int total;
+    ccb_t ccb;
+    single = connection_id(2, 5);
+    other = connection_id(5, 9);
+    pair = connection_id(6, 10);
+    stream = connection_id(1, 3);
+    for (int i = 0; i < 4; i++) begin
+      int connection;
+      connection = i == 0 ? single : i == 1 ? other : i == 2 ? pair : stream;
+      ccb = stimulus::random_established();
+      ccb.high.snd_nxt = ccb.high.snd_una + 32'd100000;
+      ccb.low.ts_ok = i == 0;
+      stimulus::peer_from_ccb(connection, ccb);
+      list.push_back('{connection: 13'(connection), ccb: ccb});
+    end
+    install_batch(list, retries);
+
+    // same connection at spacings 0 to 8, another engine busy on the other port
+    for (int gap = 0; gap <= 8; gap++)
+      for (int i = 0; i < 6; i++) begin
+        send(0, stimulus::data_segment(single, i == 0 ? 12 : gap));
+        send(1, stimulus::data_segment(other, random_range(0, 2)));
+      end
+    settle("forwarding runs");
+
+    // a fin inside a back-to-back run
+    send(0, stimulus::data_segment(single, 0));
+    push(0, single, stimulus::peers[single].seq, stimulus::peers[single].ack, 16'd100, TCP_ACK | TCP_FIN, 16'd40);
+    push(0, single, stimulus::peers[single].seq + 32'd41, stimulus::peers[single].ack, 16'd100, TCP_ACK, 16'd10);
+    push(0, single, stimulus::peers[single].seq + 32'd41, stimulus::peers[single].ack, 16'd100, TCP_ACK, 16'd0);
+    settle("fin in a run");
+
+    // two contiguous segments of one connection, one on each port
+    for (int i = 0; i < 16; i++) begin
+      int first_length;
+      int second_length;
+      ccb = scoreboard::current_ccb(pair);
+      first_length = random_range(1, 1000);
+      second_length = random_range(1, 1000);
+      send(0, stimulus::segment(pair, ccb.high.rcv_nxt, ccb.high.snd_una, 16'(random32()), TCP_ACK, 16'(first_length),
+                                no_options, random_range(0, 3)));
+      send(1, stimulus::segment(pair, ccb.high.rcv_nxt + 32'(first_length), ccb.high.snd_una, 16'(random32()),
+                                TCP_ACK, 16'(second_length), no_options, random_range(0, 3)));
+      wait_connection(pair, 2000);
+    end
+
+    // data on one port and acks on the other, both back to back
+    ccb = scoreboard::current_ccb(stream);
+    total = 0;
+    for (int i = 0; i < 10; i++) begin
+      int length;
+      length = random_range(1, 1000);
+      push(0, stream, ccb.high.rcv_nxt + 32'(total), ccb.high.snd_una, 16'd2000, TCP_ACK | TCP_PSH, 16'(length));
+      total += length;
+    end
+    for (int i = 0; i < 10; i++)
+      push(1, stream, ccb.high.rcv_nxt + 32'(total), ccb.high.snd_una + 32'(100 * (i + 1)), 16'(3000 + i), TCP_ACK,
+           16'd0);
+    settle("both ports");
+    ccb_check(stream);
+    ccb_check(single);
+  endtask
+
+  // rst, syn and fin in every state, wrap, zero windows and paws
+  task automatic test_sequence();
+    int states [12];
+    install_t list [$];
+    int retries;
+    int wrap;
+    int zero;
+    int window_edge;
+    int paws;
+    int aged;
+    int wrapped_age;
+    int young;
+    ccb_t ccb;
+    logic [31:0] tsval;
+    logic [31:0] rcv_nxt;
+    logic [31:0] snd_una;
+    logic [31:0] peer_start;
+    option_list_t options;
+
+    states = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 13};
+    foreach (states[index])
+      for (int script = 0; script < 8; script++) begin
+        int connection;
+        connection = connection_id((index + script) % ENGINES, 300 + 8 * index + script);
+        ccb = stimulus::make_ccb(4'(states[index]), random32(), 30'd20000, random32(), '0, 16'd3000);
+        ccb.high.snd_nxt = ccb.high.snd_una + 32'd1000;
+        list.push_back('{connection: 13'(connection), ccb: ccb});
+      end
+
+    wrap = connection_id(3, 400);
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, 32'hffff_fc00, 30'd100000, 32'hffff_ff00, 32'h0000_0f00, 16'd4000);
+    ccb.low.ts_ok = 1'b1;
+    ccb.high.ts_recent = 32'hffff_fff0;
+    list.push_back('{connection: 13'(wrap), ccb: ccb});
+    zero = connection_id(4, 401);
+    list.push_back('{connection: 13'(zero), ccb: stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd0, 32'd5000,
+                                                                    32'd9000, 16'd100)});
+    window_edge = connection_id(5, 402);
+    list.push_back('{connection: 13'(window_edge), ccb: stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd1000,
+                                                                           32'd5000, 32'd9000, 16'd100)});
+    paws = connection_id(6, 403);
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd50000, 32'd5000, 32'd9000, 16'd100);
+    ccb.low.ts_ok = 1'b1;
+    ccb.high.ts_recent = 32'h8000_0010;
+    list.push_back('{connection: 13'(paws), ccb: ccb});
+    aged = connection_id(7, 404);
+    list.push_back('{connection: 13'(aged), ccb: ccb});
+    wrapped_age = connection_id(7, 405);
+    ccb.low.ts_epoch = 3'd6;
+    list.push_back('{connection: 13'(wrapped_age), ccb: ccb});
+    young = connection_id(7, 406);
+    ccb.low.ts_epoch = 3'd7;
+    list.push_back('{connection: 13'(young), ccb: ccb});
+    install_batch(list, retries);
+
+    // scripts, one connection each
+    foreach (states[index])
+      for (int script = 0; script < 8; script++) begin
+        int connection;
+        int port;
+        connection = connection_id((index + script) % ENGINES, 300 + 8 * index + script);
+        port = script % 2;
+        ccb = scoreboard::current_ccb(connection);
+        rcv_nxt = ccb.high.rcv_nxt;
+        snd_una = ccb.high.snd_una;
+        peer_start = random32();
+        case (script)
+          0: begin
+            push(port, connection, rcv_nxt, snd_una, 16'd700, TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt, snd_una + 32'd2000, 16'd700, TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt, snd_una, 16'd700, TCP_PSH, 16'd100);
+            push(port, connection, rcv_nxt + 32'd50000, snd_una, 16'd700, TCP_RST, 16'd0);
+            push(port, connection, rcv_nxt + 32'd10, snd_una, 16'd700, TCP_RST, 16'd0);
+            push(port, connection, rcv_nxt, snd_una, 16'd700, TCP_ACK, 16'd0);
+          end
+          1: begin
+            push(port, connection, rcv_nxt, snd_una + 32'd1000, 16'd700, TCP_ACK | TCP_FIN, 16'd200);
+            push(port, connection, rcv_nxt + 32'd201, snd_una, 16'd700, TCP_SYN, 16'd0);
+            push(port, connection, rcv_nxt + 32'd201, snd_una + 32'd1000, 16'd700, TCP_ACK, 16'd0);
+          end
+          2: begin
+            push(port, connection, peer_start, snd_una + 32'd500, 16'd5000, TCP_SYN | TCP_ACK, 16'd0);
+            push(port, connection, peer_start + 32'd1, snd_una + 32'd600, 16'd700, TCP_ACK, 16'd100);
+            push(port, connection, peer_start + 32'd101, snd_una + 32'd1000, 16'd700, TCP_ACK | TCP_FIN, 16'd0);
+          end
+          3: begin
+            push(port, connection, rcv_nxt, snd_una + 32'd500, 16'd700, TCP_RST | TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt, snd_una + 32'd500, 16'd700, TCP_ACK, 16'd0);
+          end
+          4: begin
+            push(port, connection, rcv_nxt, snd_una + 32'd1000, 16'd700, TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt, snd_una + 32'd1000, 16'd700, TCP_ACK | TCP_FIN, 16'd0);
+            push(port, connection, rcv_nxt + 32'd1, snd_una + 32'd1000, 16'd700, TCP_SYN | TCP_ACK, 16'd0);
+          end
+          5: begin
+            push(port, connection, peer_start, snd_una, 16'd700, TCP_SYN | TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt, snd_una, 16'd700, TCP_RST, 16'd0);
+            push(port, connection, rcv_nxt, snd_una + 32'd2000, 16'd700, TCP_RST | TCP_ACK, 16'd0);
+          end
+          6: begin
+            push(port, connection, rcv_nxt, snd_una, 16'd700, TCP_ACK, 16'd0);
+            push(port, connection, rcv_nxt + 32'd30000, snd_una, 16'd700, TCP_ACK, 16'd10);
+            push(port, connection, rcv_nxt, snd_una + 32'd1, 16'd700, TCP_FIN, 16'd0);
+            push(port, connection, rcv_nxt, snd_una + 32'd1, 16'd700, TCP_ACK | TCP_FIN | TCP_PSH, 16'd30);
+          end
+          default: begin
+            push(port, connection, rcv_nxt - 32'd1, snd_una, 16'd700, TCP_SYN, 16'd0);
+            push(port, connection, peer_start, snd_una + 32'd1000, 16'd900, TCP_SYN | TCP_ACK | TCP_FIN, 16'd50);
+            push(port, connection, rcv_nxt + 32'd19999, snd_una + 32'd1000, 16'd700, TCP_ACK, 16'd5);
+          end
+        endcase
+      end
+    settle("state scripts");
+
+    // sequence, acknowledgement and timestamp values across 2^32
+    tsval = 32'hffff_fff8;
+    for (int i = 0; i < 5; i++) begin
+      options = stimulus::timestamps(tsval);
+      send(i % 2, stimulus::segment(wrap, 32'hffff_fc00 + 32'(600 * i), 32'hffff_ff00 + 32'(i * 32'h100), 16'd4000,
+                                    TCP_ACK, 16'd600, options, 0));
+      wait_connection(wrap, 2000);
+      tsval = tsval + 32'd6;
+    end
+    options = stimulus::timestamps(32'hffff_fff0);
+    send(0, stimulus::segment(wrap, 32'hffff_fc00 + 32'd3000, 32'h0000_0300, 16'd4000, TCP_ACK, 16'd100, options, 0));
+    settle("wrap");
+    ccb_check(wrap);
+
+    // zero window, then reopened
+    rcv_nxt = scoreboard::current_ccb(zero).high.rcv_nxt;
+    push(0, zero, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd0);
+    push(0, zero, rcv_nxt + 32'd1, 32'd5000, 16'd100, TCP_ACK, 16'd0);
+    push(0, zero, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd100);
+    push(0, zero, rcv_nxt, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd0);
+    settle("zero window");
+    field_update_call(zero, UPDATE_RCV_WND, 1'b0, 32'd3000, retries);
+    cycles(SETTLE_CYCLES);
+    push(1, zero, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd100);
+    push(1, zero, rcv_nxt + 32'd100, 32'd5000, 16'd100, TCP_RST, 16'd0);
+    settle("reopened window");
+
+    // data past the right edge
+    rcv_nxt = scoreboard::current_ccb(window_edge).high.rcv_nxt;
+    push(0, window_edge, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd1500);
+    push(0, window_edge, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd1000);
+    push(0, window_edge, rcv_nxt + 32'd1000, 32'd5000, 16'd100, TCP_ACK, 16'd1);
+    push(0, window_edge, rcv_nxt + 32'd1000, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd0);
+    push(0, window_edge, rcv_nxt + 32'd1000, 32'd5000, 16'd100, TCP_ACK, 16'd0);
+    settle("window edge");
+
+    // paws: older, newer, equal and older again, then a rst that paws lets through
+    rcv_nxt = scoreboard::current_ccb(paws).high.rcv_nxt;
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] value;
+      value = i == 0 ? 32'h8000_000b : i == 3 ? 32'h8000_0014 : 32'h8000_0015;
+      options = stimulus::timestamps(value);
+      send(0, stimulus::segment(paws, rcv_nxt + 32'(i == 0 ? 0 : 10 * (i - 1)), 32'd5000, 16'd100, TCP_ACK, 16'd10,
+                                options, 0));
+    end
+    options = stimulus::timestamps(32'h7000_0000);
+    send(0, stimulus::segment(paws, rcv_nxt + 32'd20, 32'd5000, 16'd100, TCP_RST, 16'd0, options, 0));
+    settle("paws");
+
+    // ts.recent ages out after three epochs, counted modulo 8
+    rcv_nxt = scoreboard::current_ccb(aged).high.rcv_nxt;
+    options = stimulus::timestamps(32'h8000_0001);
+    set_epoch(7, 3'd2);
+    send(1, stimulus::segment(aged, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd10, options, 0));
+    settle("epoch 2");
+    set_epoch(7, 3'd3);
+    send(1, stimulus::segment(aged, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd10, options, 0));
+    options = stimulus::timestamps(32'h8000_0000);
+    send(1, stimulus::segment(aged, rcv_nxt + 32'd10, 32'd5000, 16'd100, TCP_ACK, 16'd10, options, 0));
+    settle("epoch 3");
+    set_epoch(7, 3'd1);
+    rcv_nxt = scoreboard::current_ccb(wrapped_age).high.rcv_nxt;
+    send(0, stimulus::segment(wrapped_age, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd10, options, 0));
+    rcv_nxt = scoreboard::current_ccb(young).high.rcv_nxt;
+    send(1, stimulus::segment(young, rcv_nxt, 32'd5000, 16'd100, TCP_ACK, 16'd10, options, 0));
+    settle("epoch wrap");
+    ccb_check(aged);
+    ccb_check(wrapped_age);
+  endtask
+
+  localparam int LAYOUTS = 22;
+
+  task automatic test_options();
+    desc_item_t item;
+    install_t list [$];
+    int retries;
+    ccb_t ccb;
+    ccb_t settled;
+    option_list_t options;
+    int connection;
+
+    for (int layout = 0; layout < LAYOUTS; layout++) begin
+      connection = connection_id(layout % ENGINES, 500 + layout);
+      ccb = stimulus::make_ccb(ST_SYN_SENT, '0, 30'd8_000_000, random32(), '0, 16'd0);
+      ccb.high.snd_nxt = ccb.high.snd_una + 32'd1;
+      ccb.low.rcv_scale = 4'd7;
+      ccb.low.ws_ok = layout != 2;
+      ccb.low.sack_ok = 1'b1;
+      ccb.low.ts_ok = layout != 10;
+      list.push_back('{connection: 13'(connection), ccb: ccb});
+    end
+
+    // established connections for timestamps found in the extension beat
+    for (int engine = 0; engine < 2; engine++) begin
+      connection = connection_id(engine, 540);
+      ccb = stimulus::random_established();
+      ccb.low.ts_ok = 1'b1;
+      ccb.high.ts_recent = 32'h1000_0000;
+      stimulus::peer_from_ccb(connection, ccb);
+      list.push_back('{connection: 13'(connection), ccb: ccb});
+    end
+    install_batch(list, retries);
+
+    for (int layout = 0; layout < LAYOUTS; layout++) begin
+      logic [31:0] peer_start;
+      connection = connection_id(layout % ENGINES, 500 + layout);
+      ccb = scoreboard::current_ccb(connection);
+      peer_start = random32();
+      options = stimulus::option_layout(layout);
+      item = stimulus::segment(connection, peer_start, ccb.high.snd_nxt, 16'd29200, TCP_SYN | TCP_ACK, 16'd0, options,
+                               0);
+      item.ext_gap = 4'(layout % 3);
+      send(layout % 2, item);
+      options = stimulus::timestamps(32'h2000_0000);
+      send(layout % 2, stimulus::segment(connection, peer_start + 32'd1, ccb.high.snd_nxt, 16'd600, TCP_ACK, 16'd100,
+                                         options, 0));
+    end
+    settle("syn-ack layouts");
+
+    // md5 with timestamps on data, and the same timestamp one beat long
+    for (int engine = 0; engine < 2; engine++) begin
+      connection = connection_id(engine, 540);
+      settled = scoreboard::current_ccb(connection);
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] tsval;
+        tsval = 32'h1000_0000 + 32'(i * 3) - 32'(i == 4 ? 20 : 0);
+        if (i % 2 == 0)
+          options = md5_timestamp_options({4{random32()}}, tsval, 32'd0);
+        else
+          options = stimulus::timestamps(tsval);
+        item = stimulus::segment(connection, stimulus::peers[connection].seq, settled.high.snd_una, 16'd900, TCP_ACK,
+                                 16'd64, options, 0);
+        item.ext_gap = 4'(i);
+        send(engine, item);
+        stimulus::peers[connection].seq = stimulus::peers[connection].seq + 32'd64;
+      end
+    end
+    settle("timestamps in extension beats");
+  endtask
+
+  // outputs held not ready, for long stretches and at random
+  task automatic test_backpressure();
+    longint unsigned stop_cycle;
+    install_traffic(2);
+
+    for (int phase = 0; phase < 5; phase++) begin
+      all_ready();
+      desc_ready_longest[0] = 0;
+      desc_ready_longest[1] = 0;
+      case (phase)
+        0: set_ready(STREAM_CMD0, READY_LOW, 0);
+        1: set_ready(STREAM_CMD1, READY_LOW, 0);
+        2: set_ready(STREAM_EVT, READY_LOW, 0);
+        3: for (int stream = 0; stream < 3; stream++)
+             set_ready(stream, READY_RANDOM, 30);
+        default: for (int stream = 0; stream < 3; stream++)
+                   set_ready(stream, READY_RANDOM, 80);
+      endcase
+      stop_cycle = core_cycle + (phase < 3 ? 700 : 1200);
+      fork
+        feed_mixed(0, stop_cycle, phase == 2 ? 40 : 5);
+        feed_mixed(1, stop_cycle, phase == 2 ? 40 : 5);
+      join
+      check_count++;
+      note($sformatf("back-pressure phase %0d: ready low for at most %0d and %0d cycles in a row", phase,
+                     desc_ready_longest[0], desc_ready_longest[1]));
+      if (phase < 3 && (desc_ready_longest[0] < 200 || desc_ready_longest[1] < 200))
+        fail($sformatf("desc0_ready and desc1_ready stayed low for only %0d and %0d cycles with stream %0d held",
+                       desc_ready_longest[0], desc_ready_longest[1], phase));
+      all_ready();
+      settle($sformatf("back-pressure phase %0d", phase));
+    end
+  endtask
+
+  // traffic with a share of segments to closed connections, which are punted
+  task automatic feed_mixed(int port, longint unsigned stop_cycle, int punt_percent);
+    int connection;
+    while (core_cycle < stop_cycle) begin
+      while (desc_queue[port].size() < 3) begin
+        if (random_percent(punt_percent)) begin
+          connection = connection_id(random_below(ENGINES), 600 + 8 * port + random_below(8));
+          push(port, connection, random32(), random32(), 16'd100, TCP_ACK, 16'(random_range(0, 100)));
+        end else begin
+          connection = stimulus::traffic_connection(port);
+          if (scoreboard::pending[connection][port].size() >= DEPTH - 8)
+            break;
+          send(port, stimulus::traffic_segment(connection, 1'b0));
+        end
+      end
+      cycles(1);
+    end
+  endtask
+
+  // resets of each domain alone, short pulses, and the first cycle after each
+  task automatic core_reset_pulse(real width);
+    rst_core_n = 1'b0;
+    #(width);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(real width);
+    rst_ring_n = 1'b0;
+    #(width);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic wait_ring_ready();
+    logic [1:0] status;
+    logic [31:0] data;
+    int retries;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      reg_call(0, RING_REG_READ, REG_ID, '0, status, data, retries);
+      if (status == RING_STATUS_DONE)
+        return;
+      ring_cycles(8);
+    end
+    fail("ring never came back after its reset");
+  endtask
+
+  task automatic test_resets();
+    longint unsigned stop_cycle;
+    longint unsigned rise;
+    int status_id;
+    int install_id;
+    int retries;
+    int first_ready;
+    ring_result_t result;
+    logic [1:0] status;
+    logic [31:0] data;
+    ccb_t ccb;
+    ccb_t value;
+    int connection;
+    install_t list [$];
+    logic [13:0][31:0] payload;
+
+    install_traffic(2);
+    set_epoch(2, 3'd5);
+
+    // core reset alone in mid-traffic, the ring still running
+    stop_cycle = core_cycle + 2000;
+    fork
+      feed(0, stop_cycle, 1'b0);
+      feed(1, core_cycle + 400, 1'b0);
+      begin
+        cycles(600);
+        rst_core_n = 1'b0;
+        #(20.0);
+        status_id = stimulus::ring_post(4'd1, RING_REG_READ, REG_STATUS, '0, 1, 0, 1'b0);
+        install_id = stimulus::ring_post(4'd4, RING_CCB_INSTALL, 20'd700,
+                                         stimulus::ccb_payload(stimulus::random_established()), 6, 0, 1'b0);
+        ring_await(status_id, result, 1'b0);
+        check_count++;
+        if (result.status != RING_STATUS_DONE || result.words[1][0])
+          fail($sformatf("STATUS during core reset answered %0d with %h", result.status, result.words[1]));
+        ring_await(install_id, result, 1'b0);
+        check_count++;
+        if (result.status != RING_STATUS_RETRY)
+          fail($sformatf("install during core reset answered %0d", result.status));
+
+        // a descriptor offered in the first cycle after the reset
+        @(posedge clk_core);
+        #(0.3);
+        rst_core_n = 1'b1;
+        rise = core_cycle;
+        push(1, connection_id(3, 20), random32(), random32(), 16'd10, TCP_ACK, 16'd20);
+
+        // installs answered retry during the scrub, then done
+        cycles(2);
+        ccb = stimulus::random_established();
+        install(connection_id(3, 700), ccb);
+        first_ready = 0;
+        for (int attempt = 0; attempt < 100 && first_ready == 0; attempt++) begin
+          reg_call(1, RING_REG_READ, REG_STATUS, '0, status, data, retries);
+          if (status == RING_STATUS_DONE && data[0]) begin
+            first_ready = 1;
+            check_count++;
+            if (core_cycle < rise + 256)
+              fail($sformatf("STATUS showed core ready %0d cycles after the reset, before the scrub ended",
+                             core_cycle - rise));
+          end
+        end
+        if (first_ready == 0)
+          fail("core never ready after its reset");
+      end
+    join
+    settle("core reset");
+    ccb_check(connection_id(3, 700));
+    ccb_check(connection_id(4, 700));
+    ccb_check(connection_id(0, 0));
+    reg_expect(3, REG_TS_EPOCH, 32'h7, 32'd0);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, scoreboard::seg_count[engine]);
+      reg_expect(1 + engine, REG_DROP_COUNT, 32'hffff_ffff, scoreboard::drop_count[engine]);
+    end
+
+    // ring reset alone in mid-traffic, the core still running
+    install_traffic(2);
+    background_stop = 1'b0;
+    stop_cycle = core_cycle + 2500;
+    fork
+      feed(0, stop_cycle, 1'b0);
+      feed(1, stop_cycle, 1'b0);
+      background_ring();
+      begin
+        cycles(700);
+        rst_ring_n = 1'b0;
+        ring_cycles(2);
+        void'(stimulus::ring_post(4'd5, RING_REG_WRITE, REG_TS_EPOCH, 32'd6, 1, 0, 1'b0));
+        ring_cycles(30);
+
+        // a packet whose header meets the first ring edge after the reset
+        connection = connection_id(1, 210);
+        ccb = stimulus::random_established();
+        scoreboard::ring_begin(connection, OP_INSTALL, ccb, 1'b0, 1'b0, '0);
+        @(posedge clk_ring);
+        install_id = stimulus::ring_post(4'd2, RING_CCB_INSTALL, 20'd210, stimulus::ccb_payload(ccb), 6, 0, 1'b1);
+        @(posedge clk_ring);
+        #(1.0);
+        rst_ring_n = 1'b1;
+        ring_await(install_id, result, 1'b1);
+        if (result.lost)
+          scoreboard::ring_lost(connection);
+        else
+          scoreboard::ring_answered(connection, result.status, '0);
+        if (result.lost)
+          note("install at the first ring edge after the reset was dropped whole");
+        else
+          note($sformatf("install at the first ring edge after the reset came back with status %0d", result.status));
+        background_stop = 1'b1;
+      end
+    join
+    settle("ring reset");
+    wait_ring_ready();
+    reg_expect(5, REG_TS_EPOCH, 32'h7, 32'd0);
+    ccb_check(connection);
+    for (int port = 0; port < 2; port++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        ccb_check(connection_id(engine, 16 * port + random_below(4)));
+
+    // short ring pulses with a request outstanding, from before its answer to after its crossing
+    for (int phase = 0; phase < 6; phase++) begin
+      int updated;
+      int target;
+      updated = connection_id(phase % ENGINES, 230);
+      target = connection_id((phase + 1) % ENGINES, 240);
+      ccb = stimulus::random_established();
+      install(updated, ccb);
+      field_update_call(updated, UPDATE_RCV_WND, 1'b0, 32'd777, retries);
+      cycles(SETTLE_CYCLES + 20);
+      ccb = stimulus::random_established();
+      scoreboard::ring_begin(target, OP_INSTALL, ccb, 1'b0, 1'b0, '0);
+      install_id = stimulus::ring_post(4'(1 + (phase + 1) % ENGINES), RING_CCB_INSTALL, 20'd240,
+                                       stimulus::ccb_payload(ccb), 6, 0,
+                                       1'b0);
+      ring_cycles(4 + 3 * phase);
+      #(0.4 + 1.1 * phase);
+      ring_reset_pulse(RESET_NS);
+      ring_await(install_id, result, 1'b0);
+      if (result.lost)
+        note($sformatf("install across a ring pulse at phase %0d was lost", phase));
+      else
+        note($sformatf("install across a ring pulse at phase %0d came back with status %0d", phase, result.status));
+      if (result.lost)
+        scoreboard::ring_lost(target);
+      else
+        scoreboard::ring_answered(target, result.status, '0);
+      wait_ring_ready();
+      cycles(SETTLE_CYCLES);
+      ccb_check(updated);
+      ccb_check(target);
+    end
+
+    // short core pulses with a request outstanding, from before its answer to after its crossing
+    for (int phase = 0; phase < 6; phase++) begin
+      connection = connection_id(phase + 2, 250);
+      ccb = stimulus::random_established();
+      install_id = stimulus::ring_post(4'(1 + (phase + 2) % ENGINES), RING_CCB_INSTALL, 20'd250,
+                                       stimulus::ccb_payload(ccb), 6, 0, 1'b0);
+      ring_cycles(4 + 3 * phase);
+      #(0.7 + 1.3 * phase);
+      core_reset_pulse(RESET_NS);
+      ring_await(install_id, result, 1'b0);
+      note($sformatf("install across a core pulse at phase %0d answered %0d", phase, result.status));
+      wait_core_ready();
+      cycles(20);
+      ccb_check(connection_id((phase + 2) % ENGINES, 250));
+      ccb_check(connection_id(0, 230));
+    end
+
+    // a field update across a core pulse
+    ccb = stimulus::random_established();
+    install(connection_id(6, 260), ccb);
+    payload = '0;
+    payload[0] = 32'd1;
+    payload[1] = 32'd4096;
+    install_id = stimulus::ring_post(4'd7, RING_FIELD_UPDATE, 20'd260, payload, 2, 0, 1'b0);
+    ring_cycles(3);
+    #(2.9);
+    core_reset_pulse(RESET_NS);
+    ring_await(install_id, result, 1'b0);
+    wait_core_ready();
+    cycles(20);
+    ccb_check(connection_id(6, 260));
+    for (int engine = 0; engine < ENGINES; engine++)
+      reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, 32'd0);
+  endtask
+
+  // ring requests: scrub, retries, registers, errors, reads and updates around segments
+  task automatic test_ring();
+    int id;
+    int ids [$];
+    int retries;
+    int connection;
+    int read_connection;
+    int update_connection;
+    int advance_connection;
+    int reopen_connection;
+    ring_result_t result;
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] snd_start;
+    ccb_t ccb;
+    ccb_t value;
+    install_t list [$];
+    logic [13:0][31:0] payload;
+
+    // straight after the core reset: scrubbing
+    id = stimulus::ring_post(4'd1, RING_REG_READ, REG_STATUS, '0, 1, 0, 1'b0);
+    connection = connection_id(0, 50);
+    ccb = stimulus::random_established();
+    list.push_back('{connection: 13'(connection), ccb: ccb});
+    install_batch(list, retries);
+    ring_await(id, result, 1'b0);
+    check_count += 2;
+    if (result.status != RING_STATUS_DONE || result.words[1][0])
+      fail($sformatf("STATUS during the scrub answered %0d with %h", result.status, result.words[1]));
+    if (retries == 0)
+      fail("install during the scrub was not answered retry");
+    wait_core_ready();
+    ccb_check(connection);
+
+    // registers
+    reg_expect(0, REG_ID, 32'hff, 32'h80);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_expect(1 + engine, REG_ID, 32'hf, 32'(1 + engine));
+      reg_expect(1 + engine, REG_STATUS, 32'h1, 32'h1);
+      reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, 32'd0);
+      reg_expect(1 + engine, REG_DROP_COUNT, 32'hffff_ffff, 32'd0);
+    end
+    reg_expect(0, REG_STATUS, 32'h1, 32'h1);
+    // every 3-bit engine index is below NUM_ENGINES = 8, so no descriptor can be dropped for its index
+    reg_expect(0, REG_BAD_ENGINE_COUNT0, 32'hffff_ffff, 32'd0);
+    reg_expect(0, REG_BAD_ENGINE_COUNT1, 32'hffff_ffff, 32'd0);
+    reg_call(2, RING_REG_READ, REG_TS_EPOCH, '0, status, data, retries);
+    check_count++;
+    if (status != RING_STATUS_DONE || retries == 0)
+      fail($sformatf("first read of TS_EPOCH answered %0d after %0d retries, expected done after a retry", status,
+                     retries));
+    set_epoch(1, 3'd6);
+    set_epoch(1, 3'd0);
+    reg_write(2, 20'h00020, 32'hffff_ffff, RING_STATUS_DONE);
+    reg_write(2, 20'h0003f, 32'hffff_ffff, RING_STATUS_DONE);
+    reg_write(2, REG_SEG_COUNT, 32'h1234, RING_STATUS_DONE);
+    reg_expect(2, 20'h00020, 32'hffff_ffff, 32'd0);
+    reg_expect(2, 20'h0003f, 32'hffff_ffff, 32'd0);
+    reg_expect(2, REG_SEG_COUNT, 32'hffff_ffff, 32'd0);
+
+    // error and untouched status
+    for (int i = 0; i < 3; i++) begin
+      ring_await(stimulus::ring_post(4'd3, 3'(5 + i), 20'd0, '0, 1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_ERROR)
+        fail($sformatf("op %0d answered %0d, expected error", 5 + i, result.status));
+    end
+    for (int i = 0; i < 4; i++) begin
+      logic [19:0] address;
+      address = i == 0 ? 20'h00002 : i == 1 ? 20'h0000f : i == 2 ? 20'h00040 : 20'h12345;
+      ring_await(stimulus::ring_post(4'd3, RING_REG_READ, address, '0, 1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_ERROR)
+        fail($sformatf("read of address %h answered %0d, expected error", address, result.status));
+    end
+    reg_write(3, REG_STATUS, 32'h3, RING_STATUS_ERROR);
+    reg_write(3, REG_ID, 32'h3, RING_STATUS_ERROR);
+    reg_write(0, REG_ID, 32'h3, RING_STATUS_ERROR);
+    for (int i = 0; i < 2; i++) begin
+      ring_await(stimulus::ring_post(4'd3, RING_REG_WRITE, REG_TS_EPOCH, '0, 2 * i, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_ERROR)
+        fail($sformatf("register write with %0d data words answered %0d", 2 * i, result.status));
+    end
+    connection = connection_id(2, 51);
+    ring_await(stimulus::ring_post(4'd3, RING_CCB_INSTALL, 20'd51,
+                                   stimulus::ccb_payload(stimulus::random_established()), 5, 0, 1'b0), result,
+               1'b0);
+    check_count++;
+    if (result.status != RING_STATUS_ERROR)
+      fail($sformatf("install with 5 data words answered %0d", result.status));
+    payload = '0;
+    payload[0] = 32'd1;
+    payload[1] = 32'd5;
+    payload[2] = 32'd5;
+    ring_await(stimulus::ring_post(4'd3, RING_FIELD_UPDATE, 20'd51, payload, 3, 0, 1'b0), result, 1'b0);
+    check_count++;
+    if (result.status != RING_STATUS_ERROR)
+      fail($sformatf("field update with 3 data words answered %0d", result.status));
+    ccb_check(connection);
+    ring_await(stimulus::ring_post(4'd0, RING_CCB_INSTALL, 20'd51,
+                                   stimulus::ccb_payload(stimulus::random_established()), 6, 0, 1'b0), result,
+               1'b0);
+    check_count++;
+    if (result.status != RING_STATUS_ERROR)
+      fail($sformatf("install at the top node answered %0d", result.status));
+    for (int i = 0; i < 3; i++) begin
+      int node;
+      node = i == 0 ? 9 : i == 1 ? 10 : 15;
+      ring_await(stimulus::ring_post(4'(node), RING_REG_READ, REG_ID, '0, 1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_OPEN)
+        fail($sformatf("request to node %0d answered %0d, expected untouched", node, result.status));
+    end
+
+    // back-to-back requests to one node
+    for (int i = 0; i < 4; i++)
+      ids.push_back(stimulus::ring_post(4'd4, RING_REG_WRITE, REG_TS_EPOCH, 32'(i + 1), 1, 0, 1'b0));
+    retries = 0;
+    foreach (ids[i]) begin
+      ring_await(ids[i], result, 1'b0);
+      if (result.status == RING_STATUS_RETRY)
+        retries++;
+      else if (result.status == RING_STATUS_DONE)
+        data = 32'(i + 1);
+      else
+        fail($sformatf("back-to-back write %0d answered %0d", i, result.status));
+    end
+    note($sformatf("back-to-back writes to one node: %0d of 4 answered retry", retries));
+    cycles(SETTLE_CYCLES);
+    reg_expect(4, REG_TS_EPOCH, 32'h7, data);
+    set_epoch(3, 3'd0);
+
+    // a field update waiting for admission holds the node
+    connection = connection_id(0, 52);
+    install(connection, stimulus::random_established());
+    list.delete();
+    for (int i = 0; i < 4; i++) begin
+      ccb = stimulus::random_established();
+      stimulus::peer_from_ccb(connection_id(0, 53 + i), ccb);
+      list.push_back('{connection: 13'(connection_id(0, 53 + i)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    set_ready(STREAM_CMD0, READY_LOW, 0);
+    for (int i = 0; i < 12; i++)
+      send(i % 2, stimulus::data_segment(connection_id(0, 53 + i % 4), 0));
+    cycles(80);
+    field_update_call(connection, UPDATE_RCV_WND, 1'b0, 32'd10, retries);
+    for (int i = 0; i < 3; i++) begin
+      ring_await(stimulus::ring_post(4'd1, RING_REG_READ, REG_TS_EPOCH, '0, 1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_RETRY)
+        fail($sformatf("request behind a field update waiting for admission answered %0d", result.status));
+    end
+    all_ready();
+    settle("waiting field update");
+    ccb_check(connection);
+
+    // ccb reads against segments of the same connection
+    read_connection = connection_id(2, 60);
+    update_connection = connection_id(3, 61);
+    advance_connection = connection_id(4, 62);
+    reopen_connection = connection_id(5, 63);
+    list.delete();
+    ccb = stimulus::random_established();
+    stimulus::peer_from_ccb(read_connection, ccb);
+    list.push_back('{connection: 13'(read_connection), ccb: ccb});
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd5000, 32'd7000, 32'd90000, 16'd500);
+    ccb.low.ts_ok = 1'b0;
+    stimulus::peer_from_ccb(update_connection, ccb);
+    list.push_back('{connection: 13'(update_connection), ccb: ccb});
+    snd_start = random32();
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd50000, snd_start, snd_start, 16'd500);
+    stimulus::peer_from_ccb(advance_connection, ccb);
+    list.push_back('{connection: 13'(advance_connection), ccb: ccb});
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd1000, 32'd100, 32'd200, 16'd500);
+    stimulus::peer_from_ccb(reopen_connection, ccb);
+    list.push_back('{connection: 13'(reopen_connection), ccb: ccb});
+    install_batch(list, retries);
+
+    for (int i = 0; i < 24; i++)
+      send(0, stimulus::data_segment(read_connection, random_range(0, 6)));
+    for (int i = 0; i < 4; i++) begin
+      ccb_read(read_connection, value, retries);
+      cycles(random_range(0, 20));
+    end
+    settle("reads during segments");
+    for (int i = 0; i < 6; i++) begin
+      send(1, stimulus::data_segment(read_connection, 0));
+      cycles(i);
+      ccb_read(read_connection, value, retries);
+    end
+    settle("read after a segment");
+
+    // field updates between two segments of their connection
+    for (int i = 0; i < 12; i++) begin
+      send(0, stimulus::data_segment(update_connection, 0));
+      fork
+        field_update_call(update_connection, UPDATE_RCV_WND, 1'b0, 32'(200 + i), retries);
+        begin
+          cycles(random_range(0, 60));
+          send(0, stimulus::data_segment(update_connection, 0));
+        end
+      join
+      wait_connection(update_connection, 4000);
+    end
+    settle("updates between segments");
+    ccb_check(update_connection);
+
+    // snd.nxt advanced, then the ack that needs it
+    push(0, advance_connection, stimulus::peers[advance_connection].seq, snd_start + 32'd3000, 16'd800, TCP_ACK,
+         16'd0);
+    settle("ack beyond snd.nxt");
+    field_update_call(advance_connection, UPDATE_SND_NXT, 1'b0, snd_start + 32'd5000, retries);
+    cycles(SETTLE_CYCLES);
+    push(0, advance_connection, stimulus::peers[advance_connection].seq, snd_start + 32'd3000, 16'd800, TCP_ACK,
+         16'd0);
+    settle("ack after snd.nxt update");
+    field_update_call(advance_connection, UPDATE_SND_NXT, 1'b1, snd_start + 32'd5001, retries);
+    cycles(SETTLE_CYCLES);
+    push(1, advance_connection, stimulus::peers[advance_connection].seq, snd_start + 32'd5001, 16'd800, TCP_ACK,
+         16'd0);
+    settle("our fin acknowledged");
+    ccb_check(advance_connection);
+
+    // window closed by data, reopened by the ring
+    ccb = scoreboard::current_ccb(reopen_connection);
+    push(0, reopen_connection, ccb.high.rcv_nxt, 32'd100, 16'd800, TCP_ACK, 16'd1000);
+    push(0, reopen_connection, ccb.high.rcv_nxt + 32'd1000, 32'd100, 16'd800, TCP_ACK, 16'd500);
+    settle("window closed");
+    field_update_call(reopen_connection, UPDATE_RCV_WND, 1'b0, 32'd4000, retries);
+    cycles(SETTLE_CYCLES);
+    push(0, reopen_connection, ccb.high.rcv_nxt + 32'd1000, 32'd100, 16'd800, TCP_ACK, 16'd500);
+    settle("window reopened");
+    field_update_call(reopen_connection, UPDATE_RCV_WND, 1'b0, 32'hffff_ffff, retries);
+    cycles(SETTLE_CYCLES);
+    push(1, reopen_connection, ccb.high.rcv_nxt + 32'd1500, 32'd100, 16'd800, TCP_ACK, 16'd10);
+    settle("window at its limit");
+    ccb_check(reopen_connection);
+
+    // counters after drops
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      connection = connection_id(engine, 90);
+      push(engine % 2, connection, random32(), random32(), 16'd1, TCP_ACK, 16'd0);
+    end
+    ccb = scoreboard::current_ccb(read_connection);
+    push(0, read_connection, ccb.high.rcv_nxt + 32'd40_000_000, ccb.high.snd_una, 16'd1, TCP_RST, 16'd0);
+    push(0, read_connection, ccb.high.rcv_nxt, ccb.high.snd_una, 16'd1, 8'd0, 16'd0);
+    settle("drops");
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, scoreboard::seg_count[engine]);
+      reg_expect(1 + engine, REG_DROP_COUNT, 32'hffff_ffff, scoreboard::drop_count[engine]);
+    end
+  endtask
+
+  // the send window follows new acks and in-order segments only
+  task automatic test_window();
+    install_t list [$];
+    int retries;
+    int reordered;
+    int spec_pair;
+    ccb_t ccb;
+    logic [31:0] rcv_nxt;
+    logic [31:0] a;
+
+    reordered = connection_id(1, 80);
+    spec_pair = connection_id(6, 81);
+    a = random32();
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd100000, a, a + 32'd10000, 16'd5000);
+    list.push_back('{connection: 13'(reordered), ccb: ccb});
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, 32'd1000, 30'd100000, 32'd500, 32'd900, 16'd3000);
+    list.push_back('{connection: 13'(spec_pair), ccb: ccb});
+    install_batch(list, retries);
+
+    rcv_nxt = scoreboard::current_ccb(reordered).high.rcv_nxt;
+    push(0, reordered, rcv_nxt + 32'd100, a, 16'd8000, TCP_ACK, 16'd100);
+    push(0, reordered, rcv_nxt, a, 16'd0, TCP_ACK, 16'd100);
+    push(0, reordered, rcv_nxt + 32'd500, a + 32'd300, 16'd7000, TCP_ACK, 16'd50);
+    push(0, reordered, rcv_nxt + 32'd100, a + 32'd100, 16'd6000, TCP_ACK, 16'd0);
+    push(0, reordered, rcv_nxt + 32'd100, a + 32'd300, 16'd9000, TCP_ACK, 16'd0);
+    push(0, reordered, rcv_nxt + 32'd200, a + 32'd300, 16'd1, TCP_ACK, 16'd0);
+    push(0, reordered, rcv_nxt + 32'd100, a + 32'd10000, 16'd2, TCP_ACK, 16'd0);
+    push(0, reordered, rcv_nxt + 32'd100, a + 32'd10001, 16'd3, TCP_ACK, 16'd0);
+    settle("window rule");
+    ccb_check(reordered);
+
+    // the pair as the specification gives it, on both ports in turn
+    push(1, spec_pair, 32'd1100, 32'd500, 16'd8000, TCP_ACK, 16'd100);
+    settle("second of the pair first");
+    push(0, spec_pair, 32'd1000, 32'd500, 16'd0, TCP_ACK, 16'd100);
+    settle("first of the pair second");
+    ccb = scoreboard::current_ccb(spec_pair);
+    check_count++;
+    if (ccb.low.snd_wnd != 16'd0)
+      fail($sformatf("model left SND.WND at %0d after the reordered pair", ccb.low.snd_wnd));
+    ccb_check(spec_pair);
+  endtask
+
+  // descriptor in to command out for an engine idle but for one earlier admission
+  task automatic test_latency();
+    install_t list [$];
+    int retries;
+    int worst [9];
+    int worst_idle;
+    int first_connection;
+    int second_connection;
+    int bound;
+    int arrival;
+    int admission;
+    int latency;
+    int top_in;
+    desc_item_t first_item;
+    desc_item_t second_item;
+
+    for (int engine = 0; engine < ENGINES; engine++)
+      for (int k = 0; k < 2; k++) begin
+        ccb_t ccb;
+        ccb = stimulus::random_established();
+        stimulus::peer_from_ccb(connection_id(engine, 70 + k), ccb);
+        list.push_back('{connection: 13'(connection_id(engine, 70 + k)), ccb: ccb});
+      end
+    install_batch(list, retries);
+    foreach (worst[k])
+      worst[k] = 0;
+    worst_idle = 0;
+
+    for (int port = 0; port < 2; port++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        for (int k = 0; k <= 8; k++) begin
+          first_connection = connection_id(engine, 70);
+          second_connection = connection_id(engine, 71);
+          cycles(30);
+          first_item = stimulus::data_segment(first_connection, 0);
+          second_item = stimulus::data_segment(second_connection, k);
+          send(port, first_item);
+          send(port, second_item);
+          wait_connection(first_connection, 500);
+          wait_connection(second_connection, 500);
+
+          // the first reaches an idle engine
+          top_in = port == engine / 4 ? TOP_IN_LATENCY : TOP_IN_LATENCY + 1;
+          latency = int'(scoreboard::cmd_cycle[first_item.first.tag]
+                         - scoreboard::records[first_item.first.tag].first_cycle);
+          check_count++;
+          if (latency - top_in + TOP_IN_LATENCY > worst_idle)
+            worst_idle = latency - top_in + TOP_IN_LATENCY;
+          if (latency > top_in + ENGINE_LATENCY + TOP_OUT_LATENCY)
+            fail($sformatf("idle engine %0d port %0d: %0d cycles from descriptor to command, bound %0d", engine, port,
+                           latency, top_in + ENGINE_LATENCY + TOP_OUT_LATENCY));
+
+          // the second arrives k cycles after the first was admitted, and at 0 or 1 the engine is still busy
+          arrival = k;
+          admission = arrival + 1 < 4 ? 4 : arrival + 1;
+          if (admission == 5)
+            admission = 6;
+          bound = top_in + (admission - arrival + 7 > ENGINE_LATENCY ? admission - arrival + 7 : ENGINE_LATENCY)
+                  + TOP_OUT_LATENCY;
+          latency = int'(scoreboard::cmd_cycle[second_item.first.tag]
+                         - scoreboard::records[second_item.first.tag].first_cycle);
+          check_count++;
+          if (int'(scoreboard::records[second_item.first.tag].first_cycle
+                   - scoreboard::records[first_item.first.tag].first_cycle) != k + 1)
+            fail($sformatf("second descriptor entered %0d cycles after the first, expected %0d",
+                           scoreboard::records[second_item.first.tag].first_cycle
+                           - scoreboard::records[first_item.first.tag].first_cycle, k + 1));
+          if (latency > bound)
+            fail($sformatf("engine %0d port %0d, arrival %0d cycles after admission: %0d cycles, bound %0d", engine,
+                           port, k, latency, bound));
+          if (latency - top_in + TOP_IN_LATENCY > worst[k])
+            worst[k] = latency - top_in + TOP_IN_LATENCY;
+        end
+    note($sformatf("idle engine: worst %0d cycles from descriptor to command in the own group", worst_idle));
+    for (int k = 0; k <= 8; k++)
+      note($sformatf("arrival %0d cycles after the last admission: worst %0d cycles descriptor to command", k,
+                     worst[k]));
+  endtask
