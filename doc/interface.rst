@@ -758,14 +758,18 @@ Each reset input is asynchronous, active low, and must be held for at least
 24 ns, three ring periods. Each domain synchronizes its own reset and uses
 synchronous resets behind it. Every crossing end is held while its own
 domain is in reset and while it sees, through a synchronizer, that the far
-domain's logic is in reset. A held end neither sends nor takes a request and
-copies the far end's synchronized toggle, so no difference between the toggles
-is left when it is released, and a request pending at a reset of either
-domain is dropped. The toggles are cleared only while both domains are in
-reset. The core end also stays held until the CCB scrub after a core reset
-has ended, and the ring end keeps copying the far toggle for two more ring
-cycles after it leaves reset, so that a clear still in its synchronizer
-cannot look like an answer.
+domain's logic is in reset. A held end neither sends nor takes a request, and
+its reference toggle follows the far end's synchronized toggle, so no
+difference is left when it is released. Its own toggle is kept, since two
+held ends that copied each other could pass an edge back and forth. A
+request pending at a reset of either domain is dropped. The toggles are
+cleared only while both domains are in reset. The engine's core end also
+stays held until the CCB scrub after a core reset has ended, the top's core
+end for two core cycles after its reset ends, and the ring end of every node
+for two ring cycles after its own or the core's reset ends, during which it
+answers retry. A request that the top's node answered done just as a core
+reset began can still be carried out once after it. The top's core-side
+registers are read-only, so this changes nothing.
 
 .. list-table::
    :header-rows: 1

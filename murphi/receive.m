@@ -168,8 +168,12 @@ begin
   end;
 
   -- rst, syn, ack flag
-  if s.rst | s.syn then
+  -- a syn below rcv_nxt repeats one already taken and gets an ack
+  if s.rst | (s.syn & offset < rcv_wnd) then
     abort();
+    return;
+  end;
+  if s.syn then
     return;
   end;
   if !s.ackf then
@@ -222,12 +226,10 @@ begin
 
   -- fin
   fin_taken := false;
-  if s.fin & receives_data(state) & add(s.seq, s.pay) = rcv_nxt then
+  if s.fin & receives_data(state) & add(s.seq, s.pay) = rcv_nxt & rcv_wnd > 0 then
     assert peer_fin & rcv_nxt = peer_end "fin taken where the peer sent none";
     rcv_nxt := add(rcv_nxt, 1);
-    if rcv_wnd > 0 then
-      rcv_wnd := rcv_wnd - 1;
-    end;
+    rcv_wnd := rcv_wnd - 1;
     fin_taken := true;
     switch state
     case ESTABLISHED: state := CLOSE_WAIT;

@@ -2,11 +2,13 @@ module rxe_crossing (
   input  logic clk_source,
   input  logic source_reset,
   input  logic source_far_reset,
+  input  logic source_hold,
   input  logic send,
   output logic busy,
   input  logic clk_destination,
   input  logic destination_reset,
   input  logic destination_far_reset,
+  input  logic destination_hold,
   output logic pending,
   input  logic take
 );
@@ -30,18 +32,18 @@ module rxe_crossing (
     .q(destination_toggle_seen)
   );
 
-  assign source_held = source_reset | source_far_reset;
-  assign destination_held = destination_reset | destination_far_reset;
+  assign source_held = source_reset | source_far_reset | source_hold;
+  assign destination_held = destination_reset | destination_far_reset | destination_hold;
 
-  // an end held in reset follows the far toggle and leaves no edge behind. With
-  // both domains in reset the toggles clear, which also settles them after
+  // a held source keeps its toggle and a held destination follows it, so no
+  // edge is left when both are released. A source that followed the far toggle
+  // as well would pass an edge back and forth for as long as both were held.
+  // With both domains in reset the toggles clear, which also settles them after
   // power-up.
   always_ff @(posedge clk_source) begin
     if (source_reset & source_far_reset) begin
       source_toggle <= 1'b0;
-    end else if (source_held) begin
-      source_toggle <= destination_toggle_seen;
-    end else if (send & ~busy) begin
+    end else if (send & ~busy & ~source_held) begin
       source_toggle <= ~source_toggle;
     end
   end

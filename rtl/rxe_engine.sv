@@ -315,6 +315,8 @@ module rxe_engine
   // compare, S3
   logic [2:0] ts_epoch;
   logic [31:0] seq_end;
+  logic [31:0] seq_end_fin;
+  logic [31:0] seq_syn;
   logic [31:0] seq_last;
   compare_result_t compare;
 
@@ -329,6 +331,8 @@ module rxe_engine
     .options(options),
     .ts_epoch(ts_epoch),
     .seq_end(seq_end),
+    .seq_end_fin(seq_end_fin),
+    .seq_syn(seq_syn),
     .seq_last(seq_last),
     .compare(compare)
   );
@@ -346,6 +350,8 @@ module rxe_engine
     .compare(compare),
     .options(options),
     .seq_end(seq_end),
+    .seq_end_fin(seq_end_fin),
+    .seq_syn(seq_syn),
     .ts_epoch(ts_epoch),
     .updated(updated),
     .decision(decision)

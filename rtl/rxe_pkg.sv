@@ -187,6 +187,7 @@ package rxe_pkg;
   typedef struct packed {
     logic punt;
     logic acceptable;
+    logic seq_in_window;
     logic paws_fail;
     logic seq_eq_nxt;
     logic seq_le_nxt;

@@ -55,6 +55,40 @@ module rxe_ring_node
     .q(ring_reset_seen)
   );
 
+  // each end keeps following the far toggle for two cycles after a reset of
+  // either side, so that a toggle clear still in its synchronizer is taken for
+  // neither a request nor an answer. The core end of an engine waits for the
+  // ccb scrub instead, which is far longer.
+  logic [1:0] ring_settle;
+  logic ring_settling;
+  logic core_hold;
+
+  always_ff @(posedge clk_ring) begin
+    if (ring_reset | core_reset_seen) begin
+      ring_settle <= 2'd2;
+    end else if (ring_settling) begin
+      ring_settle <= ring_settle - 2'd1;
+    end
+  end
+
+  assign ring_settling = ring_settle != '0;
+
+  if (TOP_NODE) begin : core_settle
+    logic [1:0] count;
+
+    always_ff @(posedge clk_core) begin
+      if (core_reset | ring_reset_seen) begin
+        count <= 2'd2;
+      end else if (count != '0) begin
+        count <= count - 2'd1;
+      end
+    end
+
+    assign core_hold = ~core_ready | (count != '0);
+  end else begin : core_scrub
+    assign core_hold = ~core_ready;
+  end
+
   // crossings
   logic launch;
   logic request_busy;
@@ -67,11 +101,13 @@ module rxe_ring_node
     .clk_source(clk_ring),
     .source_reset(ring_reset),
     .source_far_reset(core_reset_seen),
+    .source_hold(ring_settling),
     .send(launch),
     .busy(request_busy),
     .clk_destination(clk_core),
     .destination_reset(core_reset),
     .destination_far_reset(ring_reset_seen),
+    .destination_hold(core_hold),
     .pending(request_pending),
     .take(request_take)
   );
@@ -80,11 +116,13 @@ module rxe_ring_node
     .clk_source(clk_core),
     .source_reset(core_reset),
     .source_far_reset(ring_reset_seen),
+    .source_hold(core_hold),
     .send(request_take),
     .busy(return_busy),
     .clk_destination(clk_ring),
     .destination_reset(ring_reset),
     .destination_far_reset(core_reset_seen),
+    .destination_hold(ring_settling),
     .pending(return_pending),
     .take(return_pending)
   );
@@ -265,7 +303,7 @@ module rxe_ring_node
       trailer_status = RING_STATUS_ERROR;
     end else if (packet_ring_read || packet_snapshot_hit) begin
       trailer_status = RING_STATUS_DONE;
-    end else if (!collecting || !core_open || busy) begin
+    end else if (!collecting || !core_open || busy || ring_settling) begin
       trailer_status = RING_STATUS_RETRY;
     end else begin
       trailer_status = packet_read ? RING_STATUS_RETRY : RING_STATUS_DONE;

@@ -13,6 +13,8 @@ module rxe_segment_compare
   // verilator lint_on UNUSEDSIGNAL
   input  logic [2:0] ts_epoch,
   output logic [31:0] seq_end,
+  output logic [31:0] seq_end_fin,
+  output logic [31:0] seq_syn,
   output logic [31:0] seq_last,
   output compare_result_t compare
 );
@@ -43,6 +45,8 @@ module rxe_segment_compare
 
   always_ff @(posedge sum_clk) begin
     seq_end <= desc.seq + 32'(desc.pay_len);
+    seq_end_fin <= desc.seq + 32'(desc.pay_len) + 32'd1;
+    seq_syn <= desc.seq + 32'd1;
     seq_last <= desc.seq + 32'(seg_len) - 32'd1;
     seg_len_zero <= seg_len == '0;
   end
@@ -77,10 +81,11 @@ module rxe_segment_compare
     compare_next.wnd_zero = rcv_wnd == '0;
     compare_next.seq_eq_nxt = left_offset == '0;
     compare_next.seq_le_nxt = left_offset[31] || compare_next.seq_eq_nxt;
+    compare_next.seq_in_window = left_offset < rcv_wnd;
     if (seg_len_zero) begin
-      compare_next.acceptable = left_offset < rcv_wnd || (compare_next.wnd_zero && compare_next.seq_eq_nxt);
+      compare_next.acceptable = compare_next.seq_in_window || (compare_next.wnd_zero && compare_next.seq_eq_nxt);
     end else begin
-      compare_next.acceptable = left_offset < rcv_wnd || right_offset < rcv_wnd;
+      compare_next.acceptable = compare_next.seq_in_window || right_offset < rcv_wnd;
     end
     compare_next.data_in_order = data_offset == '0;
     compare_next.data_fits = !data_offset[31] && !compare_next.data_in_order && data_offset <= rcv_wnd;

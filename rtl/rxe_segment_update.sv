@@ -16,6 +16,8 @@ module rxe_segment_update
   input  option_result_t options,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [31:0] seq_end,
+  input  logic [31:0] seq_end_fin,
+  input  logic [31:0] seq_syn,
   input  logic [2:0] ts_epoch,
   output ccb_t updated,
   output decision_t decision
@@ -56,8 +58,9 @@ module rxe_segment_update
   assign wnd_after_fin = rcv_wnd - 30'd1;
   assign wnd_sum = 33'(rcv_wnd) + 33'(desc.seq);
   assign wnd_grown = wnd_sum > 33'(WINDOW_LIMIT) ? WINDOW_LIMIT : wnd_sum[29:0];
-  assign rcv_nxt_after_fin = seq_end + 32'd1;
-  assign rcv_nxt_after_syn = desc.seq + 32'd1;
+  // both sums come registered from S1, so S4 adds no carry chain
+  assign rcv_nxt_after_fin = seq_end_fin;
+  assign rcv_nxt_after_syn = seq_syn;
   assign ws_agreed = current.low.ws_ok && options.ws_present;
   assign snd_scale_agreed = ws_agreed ? options.ws : 4'd0;
   assign snd_wnd_agreed = desc.wnd >> snd_scale_agreed;
@@ -77,6 +80,7 @@ module rxe_segment_update
   logic rejected;
   logic reset_close;
   logic syn_close;
+  logic syn_repeat;
   logic no_ack;
   logic handshake_bad;
   logic ack_ahead;
@@ -89,12 +93,14 @@ module rxe_segment_update
   logic [3:0] state_closed;
   logic data_state;
   logic accept;
+  logic fin_room;
   logic fin_taken;
   logic ts_take;
 
   assign rejected = !compare.acceptable || compare.paws_fail;
   assign reset_close = !rejected && rst;
-  assign syn_close = !rejected && !rst && syn;
+  assign syn_close = !rejected && !rst && syn && compare.seq_in_window;
+  assign syn_repeat = !rejected && !rst && syn && !compare.seq_in_window;
   assign no_ack = !rejected && !rst && !syn && !ack;
   assign handshake_bad = !rejected && !rst && !syn && ack && state == ST_SYN_RECEIVED && !ack_acceptable;
   assign ack_ahead = !rejected && !rst && !syn && ack && !handshake_bad && compare.ack_gt_nxt;
@@ -105,7 +111,8 @@ module rxe_segment_update
   assign state_open = state == ST_SYN_RECEIVED ? ST_ESTABLISHED : state;
   assign data_state = state_open == ST_ESTABLISHED || state_open == ST_FIN_WAIT_1 || state_open == ST_FIN_WAIT_2;
   assign accept = data_state && has_payload && compare.seq_le_nxt && compare.data_fits;
-  assign fin_taken = data_state && fin && (accept || compare.data_in_order);
+  assign fin_room = accept ? !compare.data_fills : !compare.wnd_zero;
+  assign fin_taken = data_state && fin && (accept || compare.data_in_order) && fin_room;
   assign ts_take = current.low.ts_ok && options.ts_present && compare.seq_le_nxt && compare.ts_newer;
 
   always_comb begin
@@ -201,6 +208,8 @@ module rxe_segment_update
         decision_next.opcode = CMD_RST;
         decision_next.notify = 1'b1;
         decision_next.code = EVT_SYN_RESET;
+      end else if (syn_repeat) begin
+        decision_next.opcode = CMD_ACK;
       end else if (no_ack) begin
         decision_next.opcode = CMD_DROP;
       end else if (handshake_bad) begin
@@ -223,11 +232,11 @@ module rxe_segment_update
         end else if (accept) begin
           updated_next.high.rcv_nxt = seq_end;
         end
-        if (accept && fin_taken && !compare.data_fills) begin
+        if (accept && fin_taken) begin
           updated_next.low.rcv_wnd = wnd_after_data_fin;
         end else if (accept) begin
           updated_next.low.rcv_wnd = wnd_after_data;
-        end else if (fin_taken && !compare.wnd_zero) begin
+        end else if (fin_taken) begin
           updated_next.low.rcv_wnd = wnd_after_fin;
         end
         updated_next.low.state = state_closed;
