@@ -28,4 +28,31 @@ LAYOUT_ABSTRACT = $(LAYOUT) --allow LPN-0006
 
 # The top holds scan_en at 0, and the engine's timing model was written with
 # it free, so the layout tool warns that the model may switch otherwise.
-LAYOUT_TOP = $(LAYOUT) --allow STA-3793
+# Each engine's ring chain ends on its ring_out_valid register, so the next
+# engine's ring_in_valid and scan_in[4] switch together (STA-3792). Inside the
+# engine the one goes to ring logic and the other to the SI pin of the first
+# chain flop, and no timed path joins them.
+LAYOUT_TOP = $(LAYOUT) --allow STA-3793 --allow STA-3792
+
+# the top behind its clock tree, whose stages end on checks of their own
+LAYOUT_TOP_BACK = LAYOUT_HOOK=tools/top_layout_hook.tcl laypnr -no_splash --no-guess -threads $(THREADS) -exit --allow STA-3793 --allow STA-3792
+
+# The tree builder spends skew on timing unless it is bounded, and the
+# sign-off holds the registers on port paths near the mean arrival.
+TOP_CTS_OPTIONS = -max_skew 30
+
+# The engine behind its clock tree, at the slow and the fast corner, on a
+# thread count of its own. With two corners loaded, the checks that end a
+# stage name no scene (STA-1556). The supply rails and straps along the die's
+# outer edges reach up to 23 nm past it, which the router reports for each
+# shape (GRT-0041); the routing check of the sign-off holds signal wires
+# alone to the die. The technology LEF gives M5 and Pad a metal density,
+# which no step fills (DRT-9890); the kit's DRC deck has no density rule.
+# The kit has no antenna rules either, which each antenna check reports
+# (ANT-9700).
+LAYOUT_ENGINE_BACK = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -no_splash --no-guess -threads $(ENGINE_BACK_THREADS) -exit \
+  --allow STA-1556 --allow GRT-0041 --allow DRT-9890 --allow ANT-9700
+
+# the engine's final timing models, which leave out the bounds between the
+# clocks as the placed one does
+LAYOUT_ENGINE_VIEW = $(LAYOUT_ENGINE_BACK) --allow LPN-0006
