@@ -5,7 +5,7 @@ BUILD ?= build
 RTL_DIR ?= rtl
 ENGINE := $(BUILD)/engine
 
-.PHONY: all synth engine engine-abstract engine-pictures clean-engine FORCE
+.PHONY: all synth engine engine-abstract engine-pictures engine-final clean-engine FORCE
 all: engine-abstract engine-pictures
 
 include $(wildcard tools/*.mk)
@@ -62,7 +62,7 @@ engine: $(ENGINE)/10_detail_place.odb
 
 # abstract of the placed engine for the top: LEF of the L and a first Liberty at SS
 $(ENGINE)/abstract.inputs: FORCE | $(ENGINE)/10_detail_place.odb
-	$(call stamp,$(ENGINE)/10_detail_place.odb flow/engine/abstract.tcl $(COMMON_TCL) $(ENGINE_SDC) tools/layout_hook.tcl,THREADS=$(THREADS))
+	$(call stamp,$(ENGINE)/10_detail_place.odb flow/engine/abstract.tcl flow/engine/abstract_lef.tcl $(COMMON_TCL) $(ENGINE_SDC) tools/layout_hook.tcl,THREADS=$(THREADS))
 $(ENGINE)/ABSTRACT_READY: $(ENGINE)/abstract.inputs
 	rm -f $@
 	$(ENGINE_ENV) STAGE_IN=$(ENGINE)/10_detail_place.odb \
@@ -76,6 +76,79 @@ $(ENGINE)/placed.png: $(ENGINE)/pictures.inputs
 	ENGINE_DIR=$(ENGINE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/engine/pictures.tcl > $(ENGINE)/pictures.log 2>&1 || (tail -20 $(ENGINE)/pictures.log; exit 1)
 engine-pictures: $(ENGINE)/placed.png
+
+# engine back end, at the slow and the fast corner, on a thread count fixed
+# here so that its results repeat: stage, previous stage
+ENGINE_BACK_THREADS := 6
+define engine_back_stage
+$(ENGINE)/$(1).inputs: FORCE | $(ENGINE)/$(2).odb
+	$$(call stamp,$(ENGINE)/$(2).odb $(ENGINE)/8_scan_stitch.chains flow/engine/$(1).tcl flow/engine/corners.tcl $(COMMON_TCL) $(ENGINE_SDC) tools/layout_hook.tcl,THREADS=$(ENGINE_BACK_THREADS))
+$(ENGINE)/$(1).odb: $(ENGINE)/$(1).inputs
+	$(ENGINE_ENV) THREADS=$(ENGINE_BACK_THREADS) STAGE_IN=$(ENGINE)/$(2).odb STAGE_OUT=$(ENGINE)/$(1) \
+	  $(LAYOUT_ENGINE_BACK) -log $(ENGINE)/$(1).log flow/engine/$(1).tcl > /dev/null || (tail -20 $(ENGINE)/$(1).log; exit 1)
+endef
+
+$(eval $(call engine_back_stage,11_cts,10_detail_place))
+$(eval $(call engine_back_stage,12_repair_timing,11_cts))
+$(eval $(call engine_back_stage,13_global_route,12_repair_timing))
+$(eval $(call engine_back_stage,14_detail_route,13_global_route))
+$(eval $(call engine_back_stage,15_final,14_detail_route))
+
+# hand-off views of the routed engine
+ENGINE_VIEWS := $(ENGINE)/views
+ENGINE_VIEW_ENV = $(ENGINE_ENV) THREADS=$(ENGINE_BACK_THREADS) STAGE_IN=$(ENGINE)/15_final.odb VIEW_DIR=$(ENGINE_VIEWS)
+
+# the timing models are written without the ports' drivers, since a model
+# counts the driver into every arc
+$(ENGINE_VIEWS)/rxe_engine_model.sdc: $(ENGINE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+# Liberty for each corner, each from a session with that corner alone
+define engine_liberty
+$(ENGINE_VIEWS)/rxe_engine_$(1).lib: $(ENGINE)/15_final.odb $(ENGINE_VIEWS)/rxe_engine_model.sdc flow/engine/view_liberty.tcl flow/engine/corners.tcl
+	$(ENGINE_VIEW_ENV) CORNER=$(2) SDC=$(ENGINE_VIEWS)/rxe_engine_model.sdc SPEF=$(ENGINE)/15_final.spef STAGE_OUT=$(ENGINE_VIEWS)/rxe_engine_$(1) \
+	  $(LAYOUT_ENGINE_VIEW) -log $(ENGINE_VIEWS)/rxe_engine_$(1).log flow/engine/view_liberty.tcl > /dev/null \
+	  || (tail -20 $(ENGINE_VIEWS)/rxe_engine_$(1).log; exit 1)
+endef
+$(eval $(call engine_liberty,ss,SS))
+$(eval $(call engine_liberty,tt,TT))
+$(eval $(call engine_liberty,ff,FF))
+
+$(ENGINE_VIEWS)/rxe_engine.lef: $(ENGINE)/15_final.odb flow/engine/view_lef.tcl flow/engine/abstract_lef.tcl flow/common/outline.tcl
+	mkdir -p $(@D)
+	$(ENGINE_VIEW_ENV) STAGE_OUT=$(ENGINE_VIEWS)/rxe_engine $(LAYOUT_ENGINE_BACK) -log $(ENGINE_VIEWS)/rxe_engine_lef.log flow/engine/view_lef.tcl > /dev/null \
+	  || (tail -20 $(ENGINE_VIEWS)/rxe_engine_lef.log; exit 1)
+
+# GDS from the final DEF with the cells' layouts, the SRAMs as black boxes
+PYTHON_EXE ?= python3
+ENGINE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+ENGINE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(ENGINE_VIEWS)/rxe_engine.gds: $(ENGINE)/15_final.odb flow/common/stream_gds.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ENGINE_LEFS)) \
+	  $(addprefix --gds ,$(ENGINE_CELL_GDS)) --black-box '^fakeram_' $(ENGINE)/15_final.def $@
+
+# netlist, parasitics, constraints and scan chains as the final stage wrote them
+$(ENGINE_VIEWS)/rxe_engine.%: $(ENGINE)/15_final.odb
+	mkdir -p $(@D)
+	cp $(ENGINE)/15_final.$* $@
+
+# The list of views, whose first line the top reads for the LEF, goes to
+# ABSTRACT_READY after the placed engine's abstract, which would overwrite it.
+ENGINE_VIEW_FILES := $(addprefix $(ENGINE_VIEWS)/rxe_engine,.lef _ss.lib _tt.lib _ff.lib .v .spef .sdc .chains .gds)
+$(ENGINE_VIEWS)/list: $(ENGINE_VIEW_FILES) | $(ENGINE)/ABSTRACT_READY
+	printf '%s\n' $(ENGINE_VIEW_FILES) > $@
+	cp $@ $(ENGINE)/ABSTRACT_READY
+
+# picture of the routed engine
+$(ENGINE)/routed.png: $(ENGINE)/15_final.odb flow/engine/routed_picture.tcl
+	ENGINE_DIR=$(ENGINE) PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/engine/routed_picture.tcl > $(ENGINE)/routed_picture.log 2>&1 \
+	  || (tail -20 $(ENGINE)/routed_picture.log; exit 1)
+
+engine-final: $(ENGINE_VIEWS)/list $(ENGINE)/routed.png
 
 clean-engine:
 	rm -rf $(ENGINE)
@@ -100,6 +173,18 @@ model-selftest:
 	  || (tail -20 $(MODEL_SELFTEST).log; exit 1)
 	$(MODEL_SELFTEST)/Vmodel_selftest > $(MODEL_SELFTEST).out || (tail -20 $(MODEL_SELFTEST).out; exit 1)
 	tail -1 $(MODEL_SELFTEST).out
+
+# descriptors for engines that are absent with six engines
+.PHONY: test-six-engines
+SIX_ENGINES := $(BUILD)/six_engines
+SIX_ENGINES_FILES = $(RTL_DIR)/rxe_pkg.sv $(filter-out %/rxe_pkg.sv,$(RTL_FILES)) $(wildcard tb/models/*.sv) \
+  model/rxe_model_pkg.sv model/rxe_stimulus_pkg.sv tb/rxe_tb_pkg.sv tb/rxe_scoreboard_pkg.sv tb/rxe_test_pkg.sv \
+  tb/rxe_output_monitor.sv tb/rxe_ring_bfm.sv tests/cases/six_engines_tb.sv
+test-six-engines:
+	verilator --binary --timing -j 4 -Wno-fatal --top-module six_engines_tb -Itb -Mdir $(SIX_ENGINES) \
+	  $(SIX_ENGINES_FILES) > $(SIX_ENGINES).log 2>&1 || (tail -20 $(SIX_ENGINES).log; exit 1)
+	$(SIX_ENGINES)/Vsix_engines_tb > $(SIX_ENGINES).out || (tail -20 $(SIX_ENGINES).out; exit 1)
+	tail -1 $(SIX_ENGINES).out
 
 # the continuous-integration steps
 .PHONY: ci

@@ -11,7 +11,8 @@ sdc = ["constraints/rxe_engine_shift.sdc"]
 
 [files]
 synth = "build/synth/rxe_engine/netlist.v"
-def = "build/engine/10_detail_place.def"
+def = "build/engine/15_final.def"
+gds = "build/engine/views/rxe_engine.gds"
 
 [[macro]]
 name = "fakeram_256x128"

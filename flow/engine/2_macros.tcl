@@ -73,7 +73,11 @@ if {$notch_y - $large_height < 12.0} {
   error "the band between the SRAMs and the notch is under 12 um"
 }
 
-# x on a grid of whole sites and M5 tracks, y on M4 tracks
+# x on a grid of whole sites and M5 tracks, y on M4 tracks. Stacked SRAMs
+# stand ten M4 tracks apart, because the upper one's rd_out[0] lies 48 nm
+# above its edge and the router can't reach it beside the lower one's
+# obstruction.
+set stack_gap 0.48
 set right_edge $die_width
 foreach group [lreverse $groups] {
   lassign $group left right
@@ -85,7 +89,7 @@ foreach group [lreverse $groups] {
       place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
       set inst [$block findInst $name]
       $inst setPlacementStatus FIRM
-      set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+      set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu) + $stack_gap}]
       puts [format "%-40s %s %9.3f %9.3f" $name $orientation $x [expr {[[$inst getBBox] yMin] / double($dbu)}]]
     }
   }

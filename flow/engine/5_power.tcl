@@ -20,8 +20,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# the rails that end at the notch's two corners on its vertical edge are cut
-# back by two sites, because the router marks their ends against the outline.
+# The M2 rails that end at the notch's two corners on its vertical edge, and
+# the M1 to M2 via arrays along them, stop two sites short, because the
+# router marks their ends against the corner of the outline. The M1 rails
+# there stop 25 nm short, beyond their own keep-out, so that they still
+# reach the end caps.
 source $::env(FLOW_DIR)/common/outline.tcl
 set edge [expr {round($notch_x * $dbu)}]
 set corners [list [expr {round($notch_y * $dbu)}] [expr {round($die_height * $dbu)}]]
@@ -29,12 +32,29 @@ set cut [expr {round(0.108 * $dbu)}]
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "FOLLOWPIN"} continue
+      if {[$box getWireShapeType] ne "FOLLOWPIN"} continue
       if {abs([$box xMax] - $edge) > 50 || [$box yCenter] ni $corners} continue
-      set layer [$box getTechLayer]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - $cut}] $y2 FOLLOWPIN
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set params [$via getViaParams]
+        set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+        set dropped [expr {($cut + $pitch - 1) / $pitch}]
+        set shorter [$block findVia "[$via getName]_notch"]
+        if {$shorter eq "NULL"} {
+          $params setNumCutCols [expr {[$params getNumCutCols] - $dropped}]
+          set shorter [odb::dbVia_create $block "[$via getName]_notch"]
+          $shorter setViaGenerateRule [$via getViaGenerateRule]
+          $shorter setViaParams $params
+        }
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $shorter [expr {($x1 + $x2 - $dropped * $pitch) / 2}] [expr {($y1 + $y2) / 2}] FOLLOWPIN
+      } else {
+        set layer [$box getTechLayer]
+        set end [expr {[$layer getName] eq "M1" ? $edge - round(0.025 * $dbu) : $x2 - $cut}]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire $layer $x1 $y1 $end $y2 FOLLOWPIN
+      }
     }
   }
 }
