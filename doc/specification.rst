@@ -29,22 +29,28 @@ The design has two levels. The engine is hardened once and placed
    * - level
      - module
      - placed
-     - own cells (estimate)
+     - own cells, first synthesis (plan)
      - contents
    * - top
      - ``rxe_top``
      - once
-     - 16,000
+     - 31,274 (16,000)
      - port registers, dispatch windows and crossbar, command and event
        merge, the top's ring node
    * - engine
      - ``rxe_engine``
      - 8 times
-     - 24,000 and 8 SRAM macros
+     - 15,910 (24,000) and 8 SRAM macros
      - input buffers, pipeline, CCB store, ring node
 
-With eight engines the block holds 8 × 24,000 + 16,000 = 208,000 cells and 64
-macros.
+The plan estimated 8 × 24,000 + 16,000 = 208,000 cells and 64 macros. The
+first synthesis at SS (logic cells, buffers and ties aside) gives
+8 × 15,910 + 31,274 = 158,554 cells, and this is the planned size from now on.
+The engine is smaller because its option parser and comparators need fewer
+cells than estimated. The top is larger because its registers are mostly the
+dispatch windows with room for an extension beat in every entry (2 ports × 8
+entries × 455 bits) and the command and event buffers of eight engines.
+Nothing was padded or cut to reach a size.
 
 ``NUM_ENGINES`` is 8. An engine processes one segment every 4 cycles, which is
 850 / 4 = 212.5 Mseg/s. The throughput target is two 400G ports at 64-byte
@@ -645,6 +651,17 @@ Utilization must be within 3 points of 47%. Each further 1,000 um2 of cells
 widens the square side by about 7 um, and the outline is corrected from the
 first synthesis.
 
+The first synthesis gives about 2,470 um2 of cells, 2,800 um2 once the flops
+are counted at the size of their scan twins. With 8,427 um2 of macros and
+taps at 0.43% of the area, the L needs 24,100 um2 and a square box of 167.4
+um. The floorplan script computes this from the netlist and also holds the
+box to the width that the macro row needs (163 um: two columns of 256x128
+macros and one of 256x64 macros per pair of banks, each pair with a 16 um
+channel, and a 15 um strip to the west), so area sets the size. The placed
+engine measures 167.40 × 167.40 um (310 row pairs) with a notch of 58.59 ×
+66.96 um (124 row pairs), and 47.8% utilization over the L (commit
+f43e784, engine flow through detailed placement).
+
 Die
 ---
 
@@ -865,4 +882,47 @@ collide. The receive model covers one connection with a peer that reorders and
 repeats segments. The pipeline model covers admission spacing, bank slots,
 forwarding, installs and reads cycle by cycle. The crossing model covers the
 reset rule of a toggle crossing with two unrelated clocks. The models run
-outside CI, and each counterexample becomes a testbench case.
+outside CI (``make model``, with the rumur package), and each counterexample
+becomes a testbench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - model
+     - checks
+     - leaves out
+   * - receive
+     - Delivered data is a prefix of the bytes sent, in order. The right edge
+       RCV.NXT + RCV.WND moves only by an RCV_WND update. SND.UNA never passes
+       SND.NXT. The connection can always progress or is closed.
+     - PAWS, timestamps and options, punted states and installs, and command
+       and event fields other than delivery placement. Sequence space is 16
+       with windows and segments of up to 2 bytes, 2 segments in the network
+       and 2 of our bytes in flight. SND.WND takes one value, so the
+       replacement of SND.WL1 and SND.WL2 is present but not exercised. The
+       peer sends one probe byte beyond the window at most, and old segments
+       are gone before the sequence space wraps onto them.
+   * - pipeline
+     - Every operation reads the version of its CCB that the previous
+       operation on its connection wrote. An install or CCB read never meets
+       a pending write-back. A bank port has at most one access a cycle. No
+       request waits more than 13 cycles in the scaled model.
+     - The CCB contents (a version counter stands for them), output credits,
+       two-beat descriptors and register accesses. Input buffers hold one
+       beat, 3 connections share 2 banks, the scrub takes 2 cycles, ring
+       requests come at least 8 cycles apart, and a reset lasts one cycle.
+   * - crossing
+     - No request is seen that was not sent, and none is answered done that
+       was not carried out, for the engine's node and the top's.
+     - The read-back crossing, packet framing and retry answers. Held data is
+       one validity bit. Each ring edge has 6 or 7 core edges, the scrub 16,
+       and a reset pulse 3 ring edges, the first of which may be missed.
+
+The first runs found four faults, all fixed in the interface and the RTL: a
+repeated SYN-ACK with payload closed the connection, a FIN at the right edge
+moved the edge, a minimum core reset let the core end take a cleared toggle
+as a request, and a ring reset at the core's answer let the ring end answer
+its next request at once. The receive model then passed with 1,629,229
+states, the pipeline model with 1,077,541 and the crossing model with
+11,084,709.

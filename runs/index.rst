@@ -1,0 +1,83 @@
+====
+Runs
+====
+
+One row for each run of the flow or the sign-off that decided something.
+Slacks are at SS with 5% OCV and 35 ps setup uncertainty; placement figures
+use ideal clocks and estimated wires. Hold is the worse of SS and FF. The
+records beside this file give the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 9 9 9 8 10 18
+
+   * - date, commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 2026-12-19 e1fb262
+     - engine
+     - synthesis
+     - met
+     -
+     -
+     -
+     -
+     - 2,511 cells
+     - first synthesis and engine count
+   * - 2026-12-19 e1fb262
+     - top
+     - synthesis
+     - met
+     -
+     -
+     -
+     -
+     - 6,655 cells
+     - first synthesis and engine count
+   * - 2026-12-19 304749b
+     - engine
+     - detailed placement
+     - +55
+     - 0
+     -
+     -
+     -
+     - 24,109 L
+     - first synthesis and engine count
+   * - 2026-12-19 304749b
+     - top
+     - detailed placement
+     - -2,706
+     - -21.4e6
+     -
+     -
+     -
+     - 264,600 die
+     - top placement
+   * - 2026-12-19 a589dcf
+     - top
+     - detailed placement
+     - +143
+     - 0
+     -
+     -
+     -
+     - 264,600 die
+     - top placement
+   * - 2026-12-20 f43e784
+     - engine
+     - detailed placement
+     - +80
+     - 0
+     -
+     -
+     -
+     - 24,100 L
+     - S4 margin in the model-checking record
