@@ -34,12 +34,19 @@ LAYOUT_ABSTRACT = $(LAYOUT) --allow LPN-0006
 # chain flop, and no timed path joins them.
 LAYOUT_TOP = $(LAYOUT) --allow STA-3793 --allow STA-3792
 
-# the top behind its clock tree, whose stages end on checks of their own
-LAYOUT_TOP_BACK = LAYOUT_HOOK=tools/top_layout_hook.tcl laypnr -no_splash --no-guess -threads $(THREADS) -exit --allow STA-3793 --allow STA-3792
+# The top behind its clock tree, whose stages end on checks of their own.
+# The technology LEF gives M5 and Pad a metal density, which no step fills
+# (DRT-9890); the kit's DRC deck has no density rule.
+LAYOUT_TOP_BACK = LAYOUT_HOOK=tools/top_layout_hook.tcl laypnr -no_splash --no-guess -threads $(THREADS) -exit \
+  --allow STA-3793 --allow STA-3792 --allow DRT-9890
 
 # The tree builder spends skew on timing unless it is bounded, and the
 # sign-off holds the registers on port paths near the mean arrival.
 TOP_CTS_OPTIONS = -max_skew 30
+
+# The router ends a call early where its count falls slowly, which at the top
+# left 3,000 markers that a longer call cleared; it gets an hour.
+TOP_ROUTE_OPTIONS = -droute_time_limit 3600
 
 # The engine behind its clock tree, at the slow and the fast corner, on a
 # thread count of its own. With two corners loaded, the checks that end a
