@@ -168,6 +168,7 @@ check-floorplan-engine: $(ENGINE)/10_detail_place.odb
 .PHONY: model-selftest
 MODEL_SELFTEST := $(BUILD)/model_selftest
 model-selftest:
+	@mkdir -p $(BUILD)
 	verilator --binary -j 2 --top-module model_selftest -Mdir $(MODEL_SELFTEST) \
 	  rtl/rxe_pkg.sv model/rxe_model_pkg.sv model/rxe_stimulus_pkg.sv tests/cases/model_selftest.sv > $(MODEL_SELFTEST).log 2>&1 \
 	  || (tail -20 $(MODEL_SELFTEST).log; exit 1)
@@ -181,6 +182,7 @@ SIX_ENGINES_FILES = $(RTL_DIR)/rxe_pkg.sv $(filter-out %/rxe_pkg.sv,$(RTL_FILES)
   model/rxe_model_pkg.sv model/rxe_stimulus_pkg.sv tb/rxe_tb_pkg.sv tb/rxe_scoreboard_pkg.sv tb/rxe_test_pkg.sv \
   tb/rxe_output_monitor.sv tb/rxe_ring_bfm.sv tests/cases/six_engines_tb.sv
 test-six-engines:
+	@mkdir -p $(BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal --top-module six_engines_tb -Itb -Mdir $(SIX_ENGINES) \
 	  $(SIX_ENGINES_FILES) > $(SIX_ENGINES).log 2>&1 || (tail -20 $(SIX_ENGINES).log; exit 1)
 	$(SIX_ENGINES)/Vsix_engines_tb > $(SIX_ENGINES).out || (tail -20 $(SIX_ENGINES).out; exit 1)

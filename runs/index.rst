@@ -81,3 +81,13 @@ records beside this file give the paths, the diagnosis and the fix.
      -
      - 24,100 L
      - S4 margin in the model-checking record
+   * - 2026-12-20 2a3ac2c
+     - engine
+     - routed, sign-off
+     - +66.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,356 cells
+     - first whole sign-off, engine

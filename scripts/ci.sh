@@ -23,7 +23,10 @@ step() {
 
 # function: lock, design description and bench on the RTL
 step bench signoff run signoff/rxe_top.toml --only lock,design,bench --out build/ci/bench
+step mutants signoff run signoff/rxe_top.toml --only mutants -j 8 --out build/ci/mutants
 step model-selftest make model-selftest
+step six-engines make test-six-engines
+step four-state make xcheck
 
 # engine flow through placement, then its proofs and constraint checks
 step synthesis make synth

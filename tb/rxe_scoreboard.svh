@@ -12,6 +12,7 @@ class scoreboard;
   static int unsigned seg_count [8];
   static int unsigned drop_count [8];
   static longint unsigned cmd_cycle [TAGS];
+  static longint unsigned evt_cycle [TAGS];
   static int unsigned outstanding = 0;
   static int unsigned opcode_count [8];
   static int unsigned code_count [16];
@@ -106,6 +107,7 @@ class scoreboard;
       tag_busy[tag] = 1'b0;
       records[tag] = '0;
       cmd_cycle[tag] = 0;
+      evt_cycle[tag] = 0;
     end
     flush();
   endfunction
@@ -129,6 +131,7 @@ class scoreboard;
     records[tag].first_cycle = first_cycle;
     tag_sent[tag] = 1'b1;
     cmd_cycle[tag] = 0;
+    evt_cycle[tag] = 0;
     activate(connection);
     pending[connection][port].push_back(tag);
     order_list[first.engine][port].push_back(tag);
@@ -455,6 +458,7 @@ class scoreboard;
       if (command.opcode == CMD_DROP)
         drop_count[records[tag].first.engine]++;
     end else begin
+      evt_cycle[tag] = core_cycle;
       code_count[event_word.code]++;
     end
 

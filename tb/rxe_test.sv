@@ -16,8 +16,13 @@ module rxe_test (
 
   // unloaded latency in core cycles: port to engine in its own group, engine, engine to port
   localparam int TOP_IN_LATENCY = 4;
+  localparam int ENGINE_IDLE_LATENCY = 8;
   localparam int ENGINE_LATENCY = 9;
   localparam int TOP_OUT_LATENCY = 3;
+
+  // an event leaves one cycle after its command, two across the spine
+  localparam int EVENT_LAG_A = 1;
+  localparam int EVENT_LAG_B = 2;
 
   localparam real RESET_NS = 24.0;
   localparam int RING_TRIES = 400;
@@ -260,6 +265,14 @@ module rxe_test (
     ccb_read(connection, value, retries);
   endtask
 
+  // state in the model
+  function automatic void expect_state(int connection, logic [3:0] state);
+    check_count++;
+    if (scoreboard::current_ccb(connection).low.state != state)
+      fail($sformatf("model left %s in state %0d, expected %0d", scoreboard::connection_text(connection),
+                     scoreboard::current_ccb(connection).low.state, state));
+  endfunction
+
   // registers
   task automatic reg_call(int node, logic [2:0] op, logic [19:0] address, logic [31:0] value,
                           output logic [1:0] status, output logic [31:0] data, output int retries);
@@ -316,18 +329,21 @@ module rxe_test (
     reg_expect(1 + engine, REG_TS_EPOCH, 32'h7, 32'(value));
   endtask
 
-  task automatic wait_core_ready();
+  task automatic wait_engine_ready(int engine);
     logic [1:0] status;
     logic [31:0] data;
     int retries;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      reg_call(1 + engine, RING_REG_READ, REG_STATUS, '0, status, data, retries);
+      if (status == RING_STATUS_DONE && data[0])
+        return;
+    end
+    fail($sformatf("engine %0d never reported core ready", engine));
+  endtask
+
+  task automatic wait_core_ready();
     for (int engine = 0; engine < ENGINES; engine++)
-      for (int attempt = 0; attempt < 200; attempt++) begin
-        reg_call(1 + engine, RING_REG_READ, REG_STATUS, '0, status, data, retries);
-        if (status == RING_STATUS_DONE && data[0])
-          break;
-        if (attempt == 199)
-          fail($sformatf("engine %0d never reported core ready", engine));
-      end
+      wait_engine_ready(engine);
   endtask
 
   // resets

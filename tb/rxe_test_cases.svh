@@ -101,6 +101,13 @@
     int aged;
     int wrapped_age;
     int young;
+    int syn_sent_repeat;
+    int syn_received_repeat;
+    int fin_edge;
+    int fin_edge_wait1;
+    int fin_edge_wait2;
+    int fin_room;
+    int fin_duplicate;
     ccb_t ccb;
     logic [31:0] tsval;
     logic [31:0] rcv_nxt;
@@ -142,6 +149,30 @@
     young = connection_id(7, 406);
     ccb.low.ts_epoch = 3'd7;
     list.push_back('{connection: 13'(young), ccb: ccb});
+
+    // repeated syns, fins at the right edge
+    syn_sent_repeat = connection_id(2, 410);
+    list.push_back('{connection: 13'(syn_sent_repeat),
+                     ccb: stimulus::make_ccb(ST_SYN_SENT, '0, 30'd20000, 32'h7000_0000, 32'h7000_0001, '0)});
+    syn_received_repeat = connection_id(5, 411);
+    list.push_back('{connection: 13'(syn_received_repeat),
+                     ccb: stimulus::make_ccb(ST_SYN_RECEIVED, 32'h4000_0001, 30'd20000, 32'h9000_0000,
+                                             32'h9000_0001, 16'd3000)});
+    fin_edge = connection_id(1, 412);
+    list.push_back('{connection: 13'(fin_edge),
+                     ccb: stimulus::make_ccb(ST_ESTABLISHED, 32'h2000_0000, 30'd2, 32'd5000, 32'd9000, 16'd100)});
+    fin_edge_wait1 = connection_id(6, 413);
+    list.push_back('{connection: 13'(fin_edge_wait1),
+                     ccb: stimulus::make_ccb(ST_FIN_WAIT_1, 32'h2100_0000, 30'd2, 32'd5000, 32'd9000, 16'd100)});
+    fin_edge_wait2 = connection_id(7, 414);
+    list.push_back('{connection: 13'(fin_edge_wait2),
+                     ccb: stimulus::make_ccb(ST_FIN_WAIT_2, 32'h2200_0000, 30'd5, 32'd9000, 32'd9000, 16'd100)});
+    fin_room = connection_id(0, 415);
+    list.push_back('{connection: 13'(fin_room),
+                     ccb: stimulus::make_ccb(ST_ESTABLISHED, 32'h2300_0000, 30'd3, 32'd5000, 32'd9000, 16'd100)});
+    fin_duplicate = connection_id(3, 416);
+    list.push_back('{connection: 13'(fin_duplicate),
+                     ccb: stimulus::make_ccb(ST_ESTABLISHED, 32'h0000_0003, 30'd2, 32'd5000, 32'd9000, 16'd100)});
     install_batch(list, retries);
 
     // scripts, one connection each
@@ -271,11 +302,67 @@
     settle("epoch wrap");
     ccb_check(aged);
     ccb_check(wrapped_age);
+
+    // syn-ack with one byte, repeated
+    push(0, syn_sent_repeat, 32'h3000_0000, 32'h7000_0001, 16'd5000, TCP_SYN | TCP_ACK, 16'd1);
+    push(0, syn_sent_repeat, 32'h3000_0000, 32'h7000_0001, 16'd5000, TCP_SYN | TCP_ACK, 16'd1);
+    push(0, syn_sent_repeat, 32'h3000_0001, 32'h7000_0001, 16'd5000, TCP_ACK | TCP_PSH, 16'd100);
+    push(0, syn_sent_repeat, 32'h3000_0000 - 32'd999, 32'h7000_0001, 16'd5000, TCP_SYN | TCP_ACK, 16'd1200);
+
+    // peer's syn repeated with data
+    push(1, syn_received_repeat, 32'h4000_0000, '0, 16'd4000, TCP_SYN, 16'd20);
+    push(1, syn_received_repeat, 32'h4000_0000, '0, 16'd4000, TCP_SYN, 16'd0);
+    push(1, syn_received_repeat, 32'h4000_0001, 32'h9000_0001, 16'd4000, TCP_ACK | TCP_PSH, 16'd50);
+    push(1, syn_received_repeat, 32'h4000_0000, 32'h9000_0001, 16'd4000, TCP_SYN, 16'd60);
+
+    // data filling the window exactly
+    push(0, fin_edge, 32'h2000_0000, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd2);
+    push(1, fin_edge_wait1, 32'h2100_0000, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd2);
+    push(0, fin_edge_wait2, 32'h2200_0000, 32'd9000, 16'd100, TCP_ACK | TCP_FIN, 16'd5);
+    push(1, fin_room, 32'h2300_0000, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd2);
+    push(0, fin_duplicate, 32'h0000_0003 - 32'd5, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd7);
+    push(0, fin_duplicate, 32'h0000_0003 - 32'd5, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd6);
+    settle("repeated syn and fin at the right edge");
+    expect_state(syn_sent_repeat, ST_ESTABLISHED);
+    expect_state(syn_received_repeat, ST_ESTABLISHED);
+    expect_state(fin_edge, ST_ESTABLISHED);
+    expect_state(fin_edge_wait1, ST_FIN_WAIT_1);
+    expect_state(fin_edge_wait2, ST_FIN_WAIT_2);
+    expect_state(fin_room, ST_CLOSE_WAIT);
+    expect_state(fin_duplicate, ST_CLOSE_WAIT);
+    ccb = scoreboard::current_ccb(fin_edge);
+    check_count++;
+    if (ccb.high.rcv_nxt + 32'(ccb.low.rcv_wnd) != 32'h2000_0002)
+      fail($sformatf("model moved the right edge of %s to %h", scoreboard::connection_text(fin_edge),
+                     ccb.high.rcv_nxt + 32'(ccb.low.rcv_wnd)));
+    ccb_check(syn_sent_repeat);
+    ccb_check(syn_received_repeat);
+    ccb_check(fin_edge);
+    ccb_check(fin_edge_wait1);
+    ccb_check(fin_edge_wait2);
+    ccb_check(fin_room);
+    ccb_check(fin_duplicate);
+
+    // fin at a closed, then reopened window
+    push(0, fin_edge, 32'h2000_0002, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd0);
+    settle("fin at a closed window");
+    field_update_call(fin_edge, UPDATE_RCV_WND, 1'b0, 32'd1, retries);
+    cycles(SETTLE_CYCLES);
+    push(0, fin_edge, 32'h2000_0002, 32'd5000, 16'd100, TCP_ACK | TCP_FIN, 16'd0);
+
+    // syn at the window's last number
+    push(1, syn_sent_repeat, 32'h3000_0065 + 32'd19899, 32'h7000_0001, 16'd5000, TCP_SYN | TCP_ACK, 16'd0);
+    settle("fin after the window opened");
+    expect_state(fin_edge, ST_CLOSE_WAIT);
+    expect_state(syn_sent_repeat, ST_CLOSED);
+    ccb_check(fin_edge);
+    ccb_check(syn_sent_repeat);
   endtask
 
   localparam int LAYOUTS = 22;
 
   task automatic test_options();
+    logic [31:0] tsval;
     desc_item_t item;
     install_t list [$];
     int retries;
@@ -284,19 +371,21 @@
     option_list_t options;
     int connection;
 
-    for (int layout = 0; layout < LAYOUTS; layout++) begin
-      connection = connection_id(layout % ENGINES, 500 + layout);
-      ccb = stimulus::make_ccb(ST_SYN_SENT, '0, 30'd8_000_000, random32(), '0, 16'd0);
-      ccb.high.snd_nxt = ccb.high.snd_una + 32'd1;
-      ccb.low.rcv_scale = 4'd7;
-      ccb.low.ws_ok = layout != 2;
-      ccb.low.sack_ok = 1'b1;
-      ccb.low.ts_ok = layout != 10;
-      list.push_back('{connection: 13'(connection), ccb: ccb});
-    end
+    // every layout on every engine. The engines alternate so that installs back to back meet different nodes.
+    for (int layout = 0; layout < LAYOUTS; layout++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        connection = connection_id(engine, 500 + layout);
+        ccb = stimulus::make_ccb(ST_SYN_SENT, '0, 30'd8_000_000, random32(), '0, 16'd0);
+        ccb.high.snd_nxt = ccb.high.snd_una + 32'd1;
+        ccb.low.rcv_scale = 4'd7;
+        ccb.low.ws_ok = layout != 2;
+        ccb.low.sack_ok = 1'b1;
+        ccb.low.ts_ok = layout != 10;
+        list.push_back('{connection: 13'(connection), ccb: ccb});
+      end
 
     // established connections for timestamps found in the extension beat
-    for (int engine = 0; engine < 2; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       connection = connection_id(engine, 540);
       ccb = stimulus::random_established();
       ccb.low.ts_ok = 1'b1;
@@ -306,24 +395,25 @@
     end
     install_batch(list, retries);
 
-    for (int layout = 0; layout < LAYOUTS; layout++) begin
-      logic [31:0] peer_start;
-      connection = connection_id(layout % ENGINES, 500 + layout);
-      ccb = scoreboard::current_ccb(connection);
-      peer_start = random32();
-      options = stimulus::option_layout(layout);
-      item = stimulus::segment(connection, peer_start, ccb.high.snd_nxt, 16'd29200, TCP_SYN | TCP_ACK, 16'd0, options,
-                               0);
-      item.ext_gap = 4'(layout % 3);
-      send(layout % 2, item);
-      options = stimulus::timestamps(32'h2000_0000);
-      send(layout % 2, stimulus::segment(connection, peer_start + 32'd1, ccb.high.snd_nxt, 16'd600, TCP_ACK, 16'd100,
-                                         options, 0));
-    end
+    for (int layout = 0; layout < LAYOUTS; layout++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        logic [31:0] peer_start;
+        connection = connection_id(engine, 500 + layout);
+        ccb = scoreboard::current_ccb(connection);
+        peer_start = random32();
+        options = stimulus::option_layout(layout);
+        item = stimulus::segment(connection, peer_start, ccb.high.snd_nxt, 16'd29200, TCP_SYN | TCP_ACK, 16'd0,
+                                 options, 0);
+        item.ext_gap = 4'((layout + engine) % 3);
+        send((layout + engine) % 2, item);
+        options = stimulus::timestamps(32'h2000_0000);
+        send((layout + engine) % 2, stimulus::segment(connection, peer_start + 32'd1, ccb.high.snd_nxt, 16'd600,
+                                                      TCP_ACK, 16'd100, options, 0));
+      end
     settle("syn-ack layouts");
 
     // md5 with timestamps on data, and the same timestamp one beat long
-    for (int engine = 0; engine < 2; engine++) begin
+    for (int engine = 0; engine < ENGINES; engine++) begin
       connection = connection_id(engine, 540);
       settled = scoreboard::current_ccb(connection);
       for (int i = 0; i < 6; i++) begin
@@ -336,12 +426,103 @@
         item = stimulus::segment(connection, stimulus::peers[connection].seq, settled.high.snd_una, 16'd900, TCP_ACK,
                                  16'd64, options, 0);
         item.ext_gap = 4'(i);
-        send(engine, item);
+        send(engine % 2, item);
         stimulus::peers[connection].seq = stimulus::peers[connection].seq + 32'd64;
       end
     end
     settle("timestamps in extension beats");
+
+    // option walk from every start position. A decoy payload looks like a timestamps option at every other
+    // byte, so that a start taken inside it shows.
+    tsval = 32'h1000_0100;
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      connection = connection_id(engine, 540);
+      stimulus::peers[connection].seq = scoreboard::current_ccb(connection).high.rcv_nxt;
+    end
+    for (int position = 0; position < OPT_BYTES - 1; position++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        connection = connection_id(engine, 540);
+        walk_segment(connection, decoy_rest(reach_position(position), 8'd8, 8'd10));
+        walk_segment(connection, decoy_rest(reach_position(position), 8'd10, 8'd8));
+        if (position <= OPT_BYTES - 10) begin
+          options = reach_position(position);
+          options = options_add_byte(options, 8'd8);
+          options = options_add_byte(options, 8'd6);
+          for (int i = 3; i >= 0; i--)
+            options = options_add_byte(options, 8'(32'h2000_0000 + 32'(position) >> (8 * i)));
+          walk_segment(connection, fill_rest(options));
+          walk_segment(connection, fill_rest(options_add_timestamps(reach_position(position), tsval, 32'd0)));
+          tsval = tsval + 32'd1;
+        end
+      end
+    settle("option walk");
+
+    // option walk in syn-acks. Kind 2 and length 4 alternate in the decoy, so that a start taken inside it
+    // finds an MSS or a SACK permitted option.
+    list.delete();
+    for (int position = 0; position < OPT_BYTES - 1; position++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        ccb = stimulus::make_ccb(ST_SYN_SENT, '0, 30'd8_000_000, random32(), '0, 16'd0);
+        ccb.high.snd_nxt = ccb.high.snd_una + 32'd1;
+        ccb.low.rcv_scale = 4'd7;
+        ccb.low.ws_ok = 1'b1;
+        ccb.low.sack_ok = 1'b1;
+        ccb.low.ts_ok = 1'b1;
+        list.push_back('{connection: 13'(connection_id(engine, 600 + position)), ccb: ccb});
+      end
+    install_batch(list, retries);
+    for (int position = 0; position < OPT_BYTES - 1; position++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        connection = connection_id(engine, 600 + position);
+        ccb = scoreboard::current_ccb(connection);
+        send((position + engine) % 2, stimulus::segment(connection, random32(), ccb.high.snd_nxt, 16'd29200,
+                                                        TCP_SYN | TCP_ACK, 16'd0,
+                                                        decoy_rest(reach_position(position), 8'd2, 8'd4), 0));
+      end
+    settle("option walk in syn-acks");
   endtask
+
+  // options up to a position
+  function automatic option_list_t reach_position(int position);
+    option_list_t list;
+    list = '0;
+    if (position == 1)
+      list = options_add_byte(list, 8'd1);
+    else if (position >= 2)
+      list = stimulus::unknown_option(list, position);
+    return list;
+  endfunction
+
+  // unknown option to the end
+  function automatic option_list_t decoy_rest(option_list_t list, logic [7:0] even, logic [7:0] odd);
+    int length;
+    length = OPT_BYTES - int'(list.length);
+    if (length < 2)
+      return list;
+    list = options_add_byte(list, 8'd30);
+    list = options_add_byte(list, 8'(length));
+    for (int i = 0; i < length - 2; i++)
+      list = options_add_byte(list, i % 2 == 0 ? even : odd);
+    return list;
+  endfunction
+
+  function automatic option_list_t fill_rest(option_list_t list);
+    int length;
+    length = OPT_BYTES - int'(list.length);
+    if (length == 1)
+      return options_add_byte(list, 8'd1);
+    if (length >= 2)
+      return stimulus::unknown_option(list, length);
+    return list;
+  endfunction
+
+  // in-order segment with options
+  function automatic void walk_segment(int connection, option_list_t options);
+    send(engine_of(connection) % 2, stimulus::segment(connection, stimulus::peers[connection].seq,
+                                                      stimulus::peers[connection].ack, 16'd900, TCP_ACK, 16'd64,
+                                                      options, 0));
+    stimulus::peers[connection].seq = stimulus::peers[connection].seq + 32'd64;
+  endfunction
 
   // outputs held not ready, for long stretches and at random
   task automatic test_backpressure();
@@ -420,6 +601,30 @@
       ring_cycles(8);
     end
     fail("ring never came back after its reset");
+  endtask
+
+  // ring position of an engine's node
+  function automatic int ring_position(int engine);
+    int order [8];
+    order = '{0, 2, 4, 6, 7, 5, 3, 1};
+    foreach (order[i])
+      if (order[i] == engine)
+        return 1 + i;
+    return 0;
+  endfunction
+
+  // ring edge of a trailer at its node, less early cycles
+  task automatic await_trailer(int id, int position, int words, int early);
+    bit started;
+    started = 1'b0;
+    while (!started) begin
+      @(posedge clk_ring);
+      #(0.1);
+      foreach (ring_in_flight[i])
+        if (ring_in_flight[i].id == id)
+          started = 1'b1;
+    end
+    ring_cycles(words + position - early);
   endtask
 
   task automatic test_resets();
@@ -575,6 +780,114 @@
       ccb_check(target);
     end
 
+    // ring pulses around the moment the core takes a request. Reads of TS_EPOCH follow from the first ring
+    // cycle after each pulse, and one answered done must carry the register and not a stale snapshot.
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ccb = stimulus::random_established();
+      install(connection_id(engine, 0), ccb);
+    end
+    for (int phase = 0; phase < 16; phase++) begin
+      int engine;
+      int words;
+      int kind;
+      int first;
+      int second;
+      int reads [$];
+      string answers;
+      logic [2:0] epoch_before;
+      logic [2:0] other;
+      bit written;
+      bit unwritten;
+      engine = (3 * phase + 1) % ENGINES;
+      kind = phase % 3;
+      first = connection_id(engine, 290 + 2 * phase);
+      second = connection_id(engine, 291 + 2 * phase);
+      connection = connection_id(engine, 0);
+      epoch_before = scoreboard::epoch[engine];
+      other = epoch_before ^ 3'd5;
+      payload = '0;
+      if (kind == 0) begin
+        payload[0] = 32'(epoch_before ^ 3'd7);
+        words = 3;
+        install_id = stimulus::ring_post(4'(1 + engine), RING_REG_WRITE, REG_TS_EPOCH, payload, 1, 0, 1'b0);
+      end else begin
+        // a ccb whose words differ from the epoch in their low bits
+        ccb = stimulus::random_established();
+        ccb.high.rcv_nxt[2:0] = other;
+        ccb.high.snd_una[2:0] = other;
+        ccb.high.snd_nxt[2:0] = other;
+        ccb.high.ts_recent[2:0] = other;
+        ccb.low.rcv_wnd[2:0] = other;
+        words = 8;
+        if (kind == 1) begin
+          install(first, ccb);
+          clear_snapshot(1 + engine);
+          install_id = stimulus::ring_post(4'(1 + engine), RING_CCB_READ, 20'(slot_of(first)), payload, 6, 0, 1'b0);
+        end else begin
+          scoreboard::ring_begin(first, OP_INSTALL, ccb, 1'b0, 1'b0, '0);
+          install_id = stimulus::ring_post(4'(1 + engine), RING_CCB_INSTALL, 20'(slot_of(first)),
+                                           stimulus::ccb_payload(ccb), 6, 0, 1'b0);
+        end
+      end
+
+      // pulse around the trailer
+      await_trailer(install_id, ring_position(engine), words, 3);
+      #(2.1 * phase);
+      ring_reset_pulse(RESET_NS);
+      reads.delete();
+      for (int i = 0; i < 4; i++)
+        reads.push_back(stimulus::ring_post(4'(1 + engine), RING_REG_READ, REG_TS_EPOCH, '0, 1, 0, 1'b1));
+      ring_await(install_id, result, 1'b0);
+      if (kind == 2) begin
+        if (result.lost)
+          scoreboard::ring_lost(first);
+        else
+          scoreboard::ring_answered(first, result.status, '0);
+      end
+      written = kind == 0 && (result.lost || result.status == RING_STATUS_DONE);
+      unwritten = kind != 0 || result.lost || result.status != RING_STATUS_DONE;
+      answers = "";
+      foreach (reads[i]) begin
+        ring_result_t answer;
+        ring_await(reads[i], answer, 1'b1);
+        answers = {answers, answer.lost ? " lost" : $sformatf(" %0d", answer.status)};
+        if (answer.lost || answer.status != RING_STATUS_DONE)
+          continue;
+        check_count++;
+        if (!(unwritten && answer.words[1][2:0] == epoch_before)
+            && !(written && answer.words[1][2:0] == (epoch_before ^ 3'd7)))
+          fail($sformatf("TS_EPOCH of engine %0d read as %h right after a ring pulse, expected %0d", engine,
+                         answer.words[1], written && !unwritten ? epoch_before ^ 3'd7 : epoch_before));
+      end
+      note($sformatf("ring pulse %0.1f ns after the request at engine %0d: %s, reads after it%s", 2.1 * phase - 24.0,
+                     engine, result.lost ? "lost" : $sformatf("answered %0d", result.status), answers));
+      wait_ring_ready();
+      cycles(SETTLE_CYCLES);
+
+      // ccb read, two installs back to back
+      ccb_check(connection);
+      list.delete();
+      ccb = stimulus::random_established();
+      list.push_back('{connection: 13'(second), ccb: ccb});
+      ccb = stimulus::random_established();
+      list.push_back('{connection: 13'(connection_id(engine, 320 + phase)), ccb: ccb});
+      install_batch(list, retries);
+      if (kind == 2)
+        ccb_check(first);
+      ccb_check(second);
+      ccb_check(connection_id(engine, 320 + phase));
+      if (kind == 0) begin
+        reg_call(1 + engine, RING_REG_READ, REG_TS_EPOCH, '0, status, data, retries);
+        check_count++;
+        if (status != RING_STATUS_DONE || !((unwritten && data[2:0] == epoch_before)
+                                            || (written && data[2:0] == (epoch_before ^ 3'd7))))
+          fail($sformatf("TS_EPOCH of engine %0d reads %0d after a write of %0d %s across a ring pulse", engine,
+                         data[2:0], epoch_before ^ 3'd7,
+                         result.lost ? "lost" : $sformatf("answered %0d", result.status)));
+        scoreboard::epoch[engine] = data[2:0];
+      end
+    end
+
     // short core pulses with a request outstanding, from before its answer to after its crossing
     for (int phase = 0; phase < 6; phase++) begin
       connection = connection_id(phase + 2, 250);
@@ -608,6 +921,76 @@
     ccb_check(connection_id(6, 260));
     for (int engine = 0; engine < ENGINES; engine++)
       reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, 32'd0);
+
+    // minimum core pulses while the ring side may still see the core ready. Whatever the answer, the scrub
+    // leaves the target at zero, and the requests after it take effect once each.
+    for (int phase = 0; phase < 12; phase++) begin
+      int engine;
+      int words;
+      int kind;
+      engine = (5 * phase + 2) % ENGINES;
+      kind = phase % 3;
+      connection = connection_id(engine, 340 + phase);
+      payload = '0;
+      if (kind == 0) begin
+        words = 8;
+        install_id = stimulus::ring_post(4'(1 + engine), RING_CCB_INSTALL, 20'(slot_of(connection)),
+                                         stimulus::ccb_payload(stimulus::random_established()), 6, 0, 1'b0);
+      end else if (kind == 1) begin
+        payload[0] = {31'd0, UPDATE_RCV_WND};
+        payload[1] = 32'd5000;
+        words = 4;
+        install_id = stimulus::ring_post(4'(1 + engine), RING_FIELD_UPDATE, 20'(slot_of(connection)), payload, 2, 0,
+                                         1'b0);
+      end else begin
+        payload[0] = 32'd5;
+        words = 3;
+        install_id = stimulus::ring_post(4'(1 + engine), RING_REG_WRITE, REG_TS_EPOCH, payload, 1, 0, 1'b0);
+      end
+
+      // pulse around the trailer
+      await_trailer(install_id, ring_position(engine), words, 4);
+      #(3.1 * phase);
+      core_reset_pulse(RESET_NS);
+      ring_await(install_id, result, 1'b0);
+      note($sformatf("core pulse %0.1f ns after the request at engine %0d: %s", 3.1 * phase - 32.0, engine,
+                     result.lost ? "lost" : $sformatf("answered %0d", result.status)));
+      wait_engine_ready(engine);
+      cycles(SETTLE_CYCLES);
+      if (kind == 2) begin
+        reg_expect(1 + engine, REG_TS_EPOCH, 32'h7, 32'd0);
+        set_epoch(engine, 3'd3);
+      end else begin
+        ccb_check(connection);
+      end
+
+      // requests after the pulse
+      ccb = stimulus::random_established();
+      install(connection, ccb);
+      field_update_call(connection, UPDATE_RCV_WND, 1'b0, 32'd4321, retries);
+      cycles(SETTLE_CYCLES);
+      ccb_check(connection);
+    end
+
+    // core pulse with outputs held. No command or event queued before it may appear after it.
+    list.delete();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ccb = stimulus::random_established();
+      stimulus::peer_from_ccb(connection_id(engine, 360), ccb);
+      list.push_back('{connection: 13'(connection_id(engine, 360)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    for (int stream = 0; stream < 3; stream++)
+      set_ready(stream, READY_LOW, 0);
+    for (int i = 0; i < 32; i++) begin
+      send(i % 2, stimulus::data_segment(connection_id(i % ENGINES, 360), 0));
+      push(i % 2, connection_id((i + 3) % ENGINES, 370 + i), random32(), random32(), 16'd100, TCP_ACK, 16'd10);
+    end
+    cycles(300);
+    core_reset_pulse(RESET_NS);
+    all_ready();
+    wait_core_ready();
+    cycles(200);
   endtask
 
   // ring requests: scrub, retries, registers, errors, reads and updates around segments
@@ -863,6 +1246,77 @@
       reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, scoreboard::seg_count[engine]);
       reg_expect(1 + engine, REG_DROP_COUNT, 32'hffff_ffff, scoreboard::drop_count[engine]);
     end
+
+    // close reads of two registers on one node
+    for (int gap = 0; gap < 4; gap++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        logic [19:0] addresses [4];
+        addresses = '{REG_SEG_COUNT, REG_DROP_COUNT, REG_DROP_COUNT, REG_SEG_COUNT};
+        ids.delete();
+        clear_snapshot(1 + engine);
+        foreach (addresses[i])
+          ids.push_back(stimulus::ring_post(4'(1 + engine), RING_REG_READ, addresses[i], '0, 1, i == 0 ? 0 : gap,
+                                            1'b0));
+        foreach (ids[i]) begin
+          ring_await(ids[i], result, 1'b0);
+          data = addresses[i] == REG_SEG_COUNT ? scoreboard::seg_count[engine] : scoreboard::drop_count[engine];
+          if (result.status != RING_STATUS_DONE)
+            continue;
+          check_count++;
+          if (result.words[1] != data)
+            fail($sformatf("read %0d of node %0d register %h, %0d ring cycles behind the one before, gave %h, expected %h",
+                           i, 1 + engine, addresses[i], gap, result.words[1], data));
+        end
+      end
+
+    // ccb reads leave the ccb unchanged. The second slot of each bank is installed last, so that its data is
+    // still at the bank's write port when the first is read.
+    list.delete();
+    for (int copy = 0; copy < 2; copy++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          connection = connection_id(engine, 100 + 4 * copy + bank);
+          ccb = stimulus::random_established();
+          stimulus::peer_from_ccb(connection, ccb);
+          list.push_back('{connection: 13'(connection), ccb: ccb});
+        end
+    install_batch(list, retries);
+    for (int bank = 0; bank < 4; bank++) begin
+      bit done [ENGINES];
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        done[engine] = 1'b0;
+        clear_snapshot(1 + engine);
+      end
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        ids.delete();
+        for (int engine = 0; engine < ENGINES; engine++)
+          if (done[engine])
+            ids.push_back(-1);
+          else
+            ids.push_back(stimulus::ring_post(4'(1 + engine), RING_CCB_READ, 20'(100 + bank), '0, 6, 0, 1'b0));
+        for (int engine = 0; engine < ENGINES; engine++) begin
+          if (ids[engine] < 0)
+            continue;
+          ring_await(ids[engine], result, 1'b0);
+          if (result.status != RING_STATUS_DONE)
+            continue;
+          done[engine] = 1'b1;
+          value = stimulus::ccb_from_result(result);
+          ccb = scoreboard::current_ccb(connection_id(engine, 100 + bank));
+          check_count++;
+          if (value != ccb)
+            fail($sformatf("CCB read of engine %0d slot %0d returned %s, expected %s", engine, 100 + bank,
+                           ccb_text(value), ccb_text(ccb)));
+        end
+      end
+      foreach (done[engine])
+        if (!done[engine])
+          fail($sformatf("CCB read of engine %0d slot %0d still answered retry", engine, 100 + bank));
+    end
+    for (int bank = 0; bank < 4; bank++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        send((bank + engine) % 2, stimulus::data_segment(connection_id(engine, 100 + bank), 0));
+    settle("segments after ccb reads");
   endtask
 
   // the send window follows new acks and in-order segments only
@@ -906,6 +1360,36 @@
     if (ccb.low.snd_wnd != 16'd0)
       fail($sformatf("model left SND.WND at %0d after the reordered pair", ccb.low.snd_wnd));
     ccb_check(spec_pair);
+
+    // old, equal and new acks on every engine
+    list.delete();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      a = random32();
+      ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd100000, a, a + 32'd10000, 16'd5000);
+      list.push_back('{connection: 13'(connection_id(engine, 82)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      int connection;
+      int port;
+      connection = connection_id(engine, 82);
+      port = engine % 2;
+      ccb = scoreboard::current_ccb(connection);
+      rcv_nxt = ccb.high.rcv_nxt;
+      a = ccb.high.snd_una;
+      push(port, connection, rcv_nxt, a - 32'd100, 16'd1111, TCP_ACK, 16'd0);
+      push(port, connection, rcv_nxt, a, 16'd2222, TCP_ACK, 16'd0);
+      push(port, connection, rcv_nxt + 32'd50, a, 16'd3333, TCP_ACK, 16'd10);
+      push(port, connection, rcv_nxt + 32'd50, a + 32'd10, 16'd4444, TCP_ACK, 16'd10);
+      push(port, connection, rcv_nxt, a - 32'd5000, 16'd0, TCP_ACK, 16'd20);
+    end
+    settle("window rule on every engine");
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ccb = scoreboard::current_ccb(connection_id(engine, 82));
+      check_count++;
+      if (ccb.low.snd_wnd != 16'd4444)
+        fail($sformatf("model left SND.WND of engine %0d at %0d, expected 4444", engine, ccb.low.snd_wnd));
+    end
   endtask
 
   // descriptor in to command out for an engine idle but for one earlier admission
@@ -925,7 +1409,7 @@
     desc_item_t second_item;
 
     for (int engine = 0; engine < ENGINES; engine++)
-      for (int k = 0; k < 2; k++) begin
+      for (int k = 0; k < 3; k++) begin
         ccb_t ccb;
         ccb = stimulus::random_established();
         stimulus::peer_from_ccb(connection_id(engine, 70 + k), ccb);
@@ -949,24 +1433,27 @@
           wait_connection(first_connection, 500);
           wait_connection(second_connection, 500);
 
-          // the first reaches an idle engine
+          // first to an idle engine
           top_in = port == engine / 4 ? TOP_IN_LATENCY : TOP_IN_LATENCY + 1;
           latency = int'(scoreboard::cmd_cycle[first_item.first.tag]
                          - scoreboard::records[first_item.first.tag].first_cycle);
           check_count++;
           if (latency - top_in + TOP_IN_LATENCY > worst_idle)
             worst_idle = latency - top_in + TOP_IN_LATENCY;
-          if (latency > top_in + ENGINE_LATENCY + TOP_OUT_LATENCY)
-            fail($sformatf("idle engine %0d port %0d: %0d cycles from descriptor to command, bound %0d", engine, port,
-                           latency, top_in + ENGINE_LATENCY + TOP_OUT_LATENCY));
+          if (latency != top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY)
+            fail($sformatf("idle engine %0d port %0d: %0d cycles from descriptor to command, expected %0d", engine,
+                           port, latency, top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY));
 
-          // the second arrives k cycles after the first was admitted, and at 0 or 1 the engine is still busy
+          // the second arrives k cycles after the first was admitted. The engine is idle from k = 4 on, and
+          // below that only the earliest admission and the limit bound it.
           arrival = k;
           admission = arrival + 1 < 4 ? 4 : arrival + 1;
           if (admission == 5)
             admission = 6;
           bound = top_in + (admission - arrival + 7 > ENGINE_LATENCY ? admission - arrival + 7 : ENGINE_LATENCY)
                   + TOP_OUT_LATENCY;
+          if (arrival >= 4)
+            bound = top_in + admission - arrival + ENGINE_IDLE_LATENCY - 1 + TOP_OUT_LATENCY;
           latency = int'(scoreboard::cmd_cycle[second_item.first.tag]
                          - scoreboard::records[second_item.first.tag].first_cycle);
           check_count++;
@@ -975,12 +1462,59 @@
             fail($sformatf("second descriptor entered %0d cycles after the first, expected %0d",
                            scoreboard::records[second_item.first.tag].first_cycle
                            - scoreboard::records[first_item.first.tag].first_cycle, k + 1));
-          if (latency > bound)
-            fail($sformatf("engine %0d port %0d, arrival %0d cycles after admission: %0d cycles, bound %0d", engine,
-                           port, k, latency, bound));
+          if (latency > bound || (arrival >= 4 && latency != bound))
+            fail($sformatf("engine %0d port %0d, arrival %0d cycles after admission: %0d cycles, %s %0d", engine,
+                           port, k, latency, arrival >= 4 ? "expected" : "bound", bound));
           if (latency - top_in + TOP_IN_LATENCY > worst[k])
             worst[k] = latency - top_in + TOP_IN_LATENCY;
         end
+    // two beats, extension at once
+    for (int port = 0; port < 2; port++)
+      for (int engine = 0; engine < ENGINES; engine++) begin
+        option_list_t options;
+        first_connection = connection_id(engine, 70);
+        cycles(30);
+        options = options_add_md5('0, {4{random32()}});
+        first_item = stimulus::segment(first_connection, stimulus::peers[first_connection].seq,
+                                       stimulus::peers[first_connection].ack, 16'd2000, TCP_ACK | TCP_PSH, 16'd100,
+                                       options, 0);
+        stimulus::peers[first_connection].seq = stimulus::peers[first_connection].seq + 32'd100;
+        send(port, first_item);
+        wait_connection(first_connection, 500);
+        top_in = port == engine / 4 ? TOP_IN_LATENCY : TOP_IN_LATENCY + 1;
+        latency = int'(scoreboard::cmd_cycle[first_item.first.tag]
+                       - scoreboard::records[first_item.first.tag].first_cycle);
+        check_count++;
+        if (latency != top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY)
+          fail($sformatf("two beats to idle engine %0d port %0d: %0d cycles from descriptor to command, expected %0d",
+                         engine, port, latency, top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY));
+      end
+
+    // command and event of one segment
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      int port;
+      int event_lag;
+      port = engine % 2;
+      first_connection = connection_id(engine, 72);
+      cycles(30);
+      first_item = stimulus::segment(first_connection, stimulus::peers[first_connection].seq,
+                                     stimulus::peers[first_connection].ack, 16'd2000, TCP_ACK | TCP_FIN, 16'd100,
+                                     no_options, 0);
+      send(port, first_item);
+      wait_connection(first_connection, 500);
+      top_in = port == engine / 4 ? TOP_IN_LATENCY : TOP_IN_LATENCY + 1;
+      latency = int'(scoreboard::cmd_cycle[first_item.first.tag]
+                     - scoreboard::records[first_item.first.tag].first_cycle);
+      event_lag = int'(scoreboard::evt_cycle[first_item.first.tag]) - int'(scoreboard::cmd_cycle[first_item.first.tag]);
+      check_count += 2;
+      if (latency != top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY)
+        fail($sformatf("fin to idle engine %0d port %0d: %0d cycles from descriptor to command, expected %0d", engine,
+                       port, latency, top_in + ENGINE_IDLE_LATENCY + TOP_OUT_LATENCY));
+      if (event_lag != (engine < 4 ? EVENT_LAG_A : EVENT_LAG_B))
+        fail($sformatf("event of engine %0d came %0d cycles after its command, expected %0d", engine, event_lag,
+                       engine < 4 ? EVENT_LAG_A : EVENT_LAG_B));
+    end
+
     note($sformatf("idle engine: worst %0d cycles from descriptor to command in the own group", worst_idle));
     for (int k = 0; k <= 8; k++)
       note($sformatf("arrival %0d cycles after the last admission: worst %0d cycles descriptor to command", k,
