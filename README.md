@@ -23,7 +23,8 @@ the commit and run that produced them; the run records are in
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | bench run workload through sign-off, CI at 2a3ac2c |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | bench run workload through sign-off, CI at 628aa2c |
+| mutants caught by the bench | 85% of 30, 70% of 20 in control | 86.7%, 90% | sign-off mutants at the top, CI at 628aa2c |
 | clock at SS, engine, placed | 1.176 ns, WNS about -60 ps or better | +80.3 ps, TNS 0 | engine flow to detailed placement, CI at 2a3ac2c |
 | clock at SS, engine, routed | 1.176 ns | setup +66.8 ps SS, hold +8.1 ps FF (func) | engine sign-off, 2a3ac2c |
 | clock at SS, top, placed | 1.176 ns, WNS about -60 ps or better | +143 ps, TNS 0 (ideal clocks) | top flow to detailed placement, a589dcf |
@@ -37,14 +38,16 @@ the commit and run that produced them; the run records are in
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | bench run latency |
 
 Closed: specification, interface, review table, reference model, Murphi
-models (all three pass), RTL, testbench (all ten runs pass), constraints for
+models (all three pass), RTL, testbench (all ten runs pass, mutants above the
+bars), constraints for
 both modes and levels, synthesis, both floorplans through placement,
 equivalence of the placed engine and the top's netlist, the engine's routing,
 GDS and views.
 
 Open: the engine's sign-off failures in [signoff/pending](signoff/pending)
 (crossing entries, an unread beat bit, shift-mode slack on `engine_id`, gate
-simulation that judges outputs before reset acts, mutants at 83.3%); the top's
+simulation that judges outputs before reset acts, and mutants at 83.3% in that
+run, before the bench's latest tests); the top's
 clock trees, routing, GDS and sign-off; coverage in CI; the scan shift
 simulation, flat timing across the hierarchy and the IR split scripts; RTL
 freeze.
