@@ -64,3 +64,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# bit 255 of a beat marks an extension beat; the engine knows one from the
+# option length of the first beat before it, so the bit is carried and unread
+[[allow]]
+what = "unread_input"
+names = ["desc0_data[255]", "desc1_data[255]"]
+reason = "the extension flag is implied by the first beat's opt_len, which the engine uses instead"
