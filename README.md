@@ -45,7 +45,7 @@ equivalence of the placed engine and the top's netlist, the engine's routing,
 GDS and views.
 
 Open: the engine's sign-off failures in [signoff/pending](signoff/pending)
-(crossing entries, an unread beat bit, shift-mode slack on `engine_id`, gate
+(crossing entries, shift-mode slack on `engine_id`, gate
 simulation that judges outputs before reset acts, and mutants at 83.3% in that
 run, before the bench's latest tests); the top's
 clock trees, routing, GDS and sign-off; coverage in CI; the scan shift
