@@ -548,7 +548,8 @@ Events
    * - 6
      - BAD_ENGINE
      - a descriptor named an engine not below ``NUM_ENGINES`` and was dropped;
-       ``engine`` and ``slot`` are the descriptor's, ``info[0]`` is the port
+       ``engine`` and ``slot`` are the descriptor's, ``info[0]`` is the port,
+       and ``state`` is 0
    * - 8, 9
      - reserved
      - for the two later changes
@@ -868,6 +869,8 @@ partition edge. It has no parameter, and takes its index from ``engine_id``.
      - 1, 5, 5
      -
      - scan chains 0 to 3 on ``clk_core``, 4 on ``clk_ring``
+
+An engine raises a segment's command and its event in the same cycle.
 
 An extension beat reaches the engine in the cycle right after its first beat
 on the same port, and the engine admits the descriptor on its first beat.
