@@ -470,4 +470,21 @@ module rxe_engine
 
   assign req_rdata = ccb_read_return ? ccb_read_data : CCB_BITS'(register_read_data);
 
+`ifndef SYNTHESIS
+  // engine_id is tied at the top, so its hold paths are not timed
+  logic core_started = 1'b0;
+  logic ring_started = 1'b0;
+
+  always_ff @(posedge clk_core) core_started <= 1'b1;
+  always_ff @(posedge clk_ring) ring_started <= 1'b1;
+
+  engine_id_static_core: assert property (@(posedge clk_core) disable iff (core_reset || !core_started)
+    $stable(engine_id))
+    else $error("engine_id changed after reset");
+
+  engine_id_static_ring: assert property (@(posedge clk_ring) disable iff (ring_reset || !ring_started)
+    $stable(engine_id))
+    else $error("engine_id changed after reset");
+`endif
+
 endmodule

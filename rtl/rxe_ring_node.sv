@@ -393,4 +393,23 @@ module rxe_ring_node
     end
   end
 
+`ifndef SYNTHESIS
+  // held request and snapshot checks of the crossings
+  held_request_stable: assert property (@(posedge clk_ring) disable iff (ring_reset)
+    $past(busy) |-> $stable({held_op, held_address, held_data}))
+    else $error("held request changed while its crossing was busy");
+
+  request_within_busy: assert property (@(posedge clk_core) disable iff (core_reset)
+    req_valid |-> busy)
+    else $error("request visible to the core while the ring end was idle");
+
+  request_stable_core: assert property (@(posedge clk_core) disable iff (core_reset)
+    req_valid && $past(req_valid) |-> $stable({held_op, held_address, held_data}))
+    else $error("held request changed while the core saw it");
+
+  snapshot_quiet: assert property (@(posedge clk_core) disable iff (core_reset)
+    request_take |-> !snapshot_valid && !(matched && packet_snapshot_hit))
+    else $error("snapshot reloaded while the ring end could read it");
+`endif
+
 endmodule

@@ -71,3 +71,35 @@ load_ff = 5
 what = "unread_input"
 names = ["desc0_data[255]", "desc1_data[255]"]
 reason = "the extension flag is implied by the first beat's opt_len, which the engine uses instead"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.request_crossing.source_toggle", "ring_node.request_crossing.destination_toggle", "ring_node.return_crossing.source_toggle", "ring_node.return_crossing.destination_toggle"]
+reason = "The sending end of each crossing inverts its toggle, and the receiving end sees it through a two-stage synchronizer (Sheratan-RXE specification, section \"Crossings\")."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "Core ready is a level that the ring end reads through a two-stage synchronizer, for STATUS bit 0 and for its retry answer (Sheratan-RXE specification, section \"Retry\")."
+
+[[crossing]]
+scheme = "reset"
+from = ["reset", "ring_region_reset"]
+modes = ["func"]
+reason = "Each domain's region reset reaches the other domain only through a two-stage synchronizer, which holds that domain's end of the crossings (Sheratan-RXE specification, sections \"Resets\" and \"Crossings\")."
+
+[[crossing]]
+scheme = "static"
+from = ["engine_id"]
+reason = "engine_id is tied at the top and never changes, so both index registers load the same constant in every cycle. The Sheratan-RXE interface, section \"Engine partition\", gives it as static, and tie cells drive it in the top's netlist. The engine's assertions engine_id_static_core and engine_id_static_ring check it in every simulation."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.held_op", "ring_node.held_address", "ring_node.collect[*].data"]
+reason = "The ring end loads a request only while its crossing is idle and keeps it until the core's copy of the request toggle comes back. The core takes it only while the synchronized toggle differs from its own, and the bound of one core period on paths between the clocks settles it before that toggle can be seen (Sheratan-RXE specification, sections \"Crossings\" and \"Clock crossings\"). The Murphi crossing model checks that the core carries out only a request that was sent, with the held data reduced to one validity bit, and the assertions held_request_stable, request_within_busy and request_stable_core of the ring node check the held data in every simulation."
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.snapshot"]
+reason = "The core loads the snapshot in the cycle in which it takes a read and inverts the return toggle. The ring end puts it on the ring only for a repeat of that read, after the toggle has passed its synchronizer, and launches no request while such a read passes, so nothing reloads it then (Sheratan-RXE specification, sections \"Snapshot reads\" and \"Crossings\"). The ring node's assertion snapshot_quiet checks this in every simulation."

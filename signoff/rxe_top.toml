@@ -34,6 +34,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# bit 255 of a beat marks an extension beat; the dispatch knows one from the
+# option length of the first beat before it, so the bit is carried and unread
+[[allow]]
+what = "unread_input"
+names = ["desc0_data[255]", "desc1_data[255]"]
+reason = "the extension flag is implied by the first beat's opt_len, which the dispatch uses instead"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "Each reset input is asynchronous and reaches only the two-stage synchronizer of its own domain (Sheratan-RXE specification, section \"Resets\")."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_sync.reset", "ring_reset_sync.reset"]
+modes = ["func"]
+reason = "Each domain's region reset reaches the other domain only through a two-stage synchronizer, which holds that domain's end of the crossings (Sheratan-RXE specification, sections \"Resets\" and \"Crossings\")."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_node.request_crossing.source_toggle", "top_node.request_crossing.destination_toggle", "top_node.return_crossing.source_toggle", "top_node.return_crossing.destination_toggle"]
+reason = "The sending end of each crossing inverts its toggle, and the receiving end sees it through a two-stage synchronizer (Sheratan-RXE specification, section \"Crossings\")."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["top_core_ready"]
+reason = "Core ready is a level that the top node's ring end reads through a two-stage synchronizer, for STATUS bit 0 and for its retry answer (Sheratan-RXE specification, section \"Retry\")."
+
+[[crossing]]
+scheme = "qualified"
+from = ["top_node.held_address"]
+reason = "Only the held address crosses here, because the top's core-side registers are read-only. The ring end loads it only while its crossing is idle and keeps it until the core's copy of the request toggle comes back. The core reads it only while the synchronized toggle differs from its own, and the bound of one core period on paths between the clocks settles it before that toggle can be seen (Sheratan-RXE specification, sections \"Crossings\" and \"Clock crossings\"). The Murphi crossing model checks this handshake for the top's node too, with the held data reduced to one validity bit, and the assertions held_request_stable, request_within_busy and request_stable_core of the ring node check the held data in every simulation."
+
+[[crossing]]
+scheme = "qualified"
+from = ["top_node.snapshot"]
+reason = "The core loads the snapshot in the cycle in which it takes a read and inverts the return toggle. The ring end puts it on the ring only for a repeat of that read, after the toggle has passed its synchronizer, and launches no request while such a read passes, so nothing reloads it then (Sheratan-RXE specification, sections \"Snapshot reads\" and \"Crossings\"). The ring node's assertion snapshot_quiet checks this in every simulation."
+
 # scan ports in functional mode, where they feed only the scan muxes, and
 # every port in shift mode: 40% of the clock's period, as at the engine
 [[timing.port]]
