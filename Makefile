@@ -158,6 +158,7 @@ clean-engine:
 
 include flow/top/top.mk
 include murphi/model.mk
+include $(wildcard scripts/checks.mk)
 
 # floorplan and scan targets of the placed engine alone
 .PHONY: check-floorplan-engine
@@ -187,6 +188,18 @@ test-six-engines:
 	  $(SIX_ENGINES_FILES) > $(SIX_ENGINES).log 2>&1 || (tail -20 $(SIX_ENGINES).log; exit 1)
 	$(SIX_ENGINES)/Vsix_engines_tb > $(SIX_ENGINES).out || (tail -20 $(SIX_ENGINES).out; exit 1)
 	tail -1 $(SIX_ENGINES).out
+
+# every level from its sources to GDS, then the sign-off of each level and
+# the project's own checks; each runs even after another one fails
+SIGNOFF_LEVELS := rxe_engine rxe_top
+.PHONY: signoff
+signoff: engine-final top-gds top-pictures
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # the continuous-integration steps
 .PHONY: ci

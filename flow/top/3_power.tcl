@@ -27,6 +27,77 @@ define_pdn_grid -name engine -voltage_domains CORE -macro -cells rxe_engine
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 $engine_master setType RING
+
+# The global router counts each pin in the gcell that holds it, and along an
+# engine's horizontal notch edge that gcell can lie all but wholly inside
+# the engine, with M7 as its only way out. Where an M7 strap or its vias to
+# M8 stand over those M5 pins the pin has no exit, which the router reported
+# as overflow on 33 gcell edges along the bottom row's notches. The M7
+# straps are therefore cut 0.6 um to each side of the pins, and each piece
+# stays joined to M8 beyond the cut.
+set margin [expr {round(0.6 * $dbu)}]
+set cuts {}
+foreach engine [dict values $engines] {
+  set transform [$engine getTransform]
+  set strip ""
+  foreach mterm [[$engine getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M5"} continue
+        set box [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $box
+        if {$strip eq ""} {
+          set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lassign $strip x1 y1 x2 y2
+          set strip [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                          [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+        }
+      }
+    }
+  }
+  if {$strip eq ""} { error "[$engine getName] has no pins on M5" }
+  lassign $strip x1 y1 x2 y2
+  lappend cuts [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+proc overlaps {box cut} {
+  lassign $cut x1 y1 x2 y2
+  expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+}
+set straps_cut 0
+set vias_removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      set crossed [lmap cut $cuts { if {![overlaps $box $cut]} continue; set cut }]
+      if {![llength $crossed]} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {"M7" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+          odb::dbSBox_destroy $box
+          incr vias_removed
+        }
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getName] ne "M7"} continue
+      set shape [$box getWireShapeType]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
+      odb::dbSBox_destroy $box
+      foreach cut [lsort -integer -index 1 $crossed] {
+        lassign $cut x1 y1 x2 y2
+        if {$bottom < $y1} { odb::dbSBox_create $swire $layer $left $bottom $right $y1 $shape }
+        set bottom [expr {max($bottom, $y2)}]
+        incr straps_cut
+      }
+      if {$bottom < $top} { odb::dbSBox_create $swire $layer $left $bottom $right $top $shape }
+    }
+  }
+}
+puts "M7 straps cut over the notch edges' M5 pins: $straps_cut, vias taken out: $vias_removed"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

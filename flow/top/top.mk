@@ -1,4 +1,4 @@
-.PHONY: top-floorplan top-place top-pictures check-floorplan clean-top
+.PHONY: top-floorplan top-place top-cts top-route top-final top-gds top-pictures check-floorplan clean-top
 
 TOP := $(BUILD)/top
 TOP_NETLIST ?= $(BUILD)/synth/rxe_top/netlist.v
@@ -11,7 +11,8 @@ TOP_SDC := constraints/rxe_top_func.sdc
 ifneq ($(wildcard $(ENGINE)/ABSTRACT_READY),)
 TOP_ENGINE_LEF := $(shell head -n 1 $(ENGINE)/ABSTRACT_READY)
 TOP_ENGINE_OUTLINE := $(ENGINE)/10_detail_place.def
-TOP_ENGINE_LIB := $(wildcard $(ENGINE)/rxe_engine_ss.lib)
+TOP_ENGINE_LIB := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine_ss.lib)
+TOP_ENGINE_LIB_FAST := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine_ff.lib)
 else
 TOP_ENGINE_LEF := $(TOP)/rxe_engine_estimate.lef
 TOP_ENGINE_OUTLINE := $(TOP)/rxe_engine_estimate.def
@@ -34,7 +35,7 @@ TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN=r
 # stage, previous stage
 define top_stage
 $(TOP)/$(1).inputs: FORCE | $(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW))
-	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC),THREADS=$(THREADS))
+	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/settings.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC),THREADS=$(THREADS))
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) STAGE_IN=$(if $(2),$(TOP)/$(2).odb) STAGE_OUT=$(TOP)/$(1) \
 	  $(LAYOUT_TOP) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
@@ -53,6 +54,57 @@ $(eval $(call top_stage,8_detail_place,7_repair))
 top-floorplan: $(TOP)/3_power.odb
 top-place: $(TOP)/8_detail_place.odb
 
+# behind the tree, at the slow and the fast corner together, on the
+# engine's final views
+TOP_BACK_ENV = $(TOP_ENV) ENGINE_LIB_FAST=$(TOP_ENGINE_LIB_FAST) CTS_OPTIONS="$(TOP_CTS_OPTIONS)" ROUTE_OPTIONS="$(TOP_ROUTE_OPTIONS)"
+
+define top_back_stage
+$(TOP)/$(1).inputs: FORCE | $(TOP)/$(2).odb
+	$$(call stamp,$(TOP)/$(2).odb $(TOP_ENGINE_LIB) $(TOP_ENGINE_LIB_FAST) flow/top/corners.tcl flow/top/settings.tcl flow/top/detours.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC) tools/top_layout_hook.tcl,THREADS=$(THREADS) $(TOP_CTS_OPTIONS) $(TOP_ROUTE_OPTIONS))
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$(TOP_BACK_ENV) STAGE_IN=$(TOP)/$(2).odb STAGE_OUT=$(TOP)/$(1) \
+	  $(LAYOUT_TOP_BACK) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
+endef
+
+TOP_BACK_STAGES := 9_detours 10_cts 11_repair_cts 12_global_route 13_detail_route 14_final
+$(eval $(call top_back_stage,9_detours,8_detail_place))
+$(eval $(call top_back_stage,10_cts,9_detours))
+$(eval $(call top_back_stage,11_repair_cts,10_cts))
+$(eval $(call top_back_stage,12_global_route,11_repair_cts))
+$(eval $(call top_back_stage,13_detail_route,12_global_route))
+$(eval $(call top_back_stage,14_final,13_detail_route))
+
+# final netlist without the cells that have supply pins alone
+$(TOP)/14_final.v: $(TOP)/14_final.odb flow/common/write_netlist.tcl
+	STAGE_IN=$< NETLIST_OUT=$@ $(LAYOUT_TOP) -log $(TOP)/14_final.netlist.log flow/common/write_netlist.tcl > /dev/null \
+	  || (tail -20 $(TOP)/14_final.netlist.log; exit 1)
+
+top-cts: $(TOP)/11_repair_cts.odb
+top-route: $(TOP)/13_detail_route.odb
+top-final: $(TOP)/14_final.odb $(TOP)/14_final.v
+
+# GDS of the top, with the engine's own layout in each of its instances
+TOP_ENGINE_GDS := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine.gds)
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_ENGINE_VIEW)
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+$(TOP)/rxe_top.gds: $(TOP)/14_final.odb $(TOP_ENGINE_GDS) flow/common/stream_gds.py
+	test -n "$(TOP_ENGINE_GDS)" || (echo "no GDS of the engine beside $(TOP_ENGINE_LEF)"; exit 1)
+	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(TOP_LEFS)) \
+	  $(addprefix --gds ,$(TOP_CELL_GDS) $(TOP_ENGINE_GDS)) $(TOP)/14_final.def $@ > $(TOP)/gds.log 2>&1 \
+	  || (tail -20 $(TOP)/gds.log; exit 1)
+	cat $(TOP)/gds.log
+
+# picture of the routed top
+$(TOP)/routed.png: $(TOP)/14_final.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(TOP_ENGINE_VIEW) \
+	  PICTURE_DEF=$(TOP)/14_final.def PICTURE=$@ PICTURE_WIRES=1 \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/routed_picture.log 2>&1 \
+	  || (tail -20 $(TOP)/routed_picture.log; exit 1)
+
+top-gds: $(TOP)/rxe_top.gds
+top-pictures: $(TOP)/routed.png
+
 # picture of the placed top, drawn by OpenROAD from the DEF
 $(TOP)/rxe_top_placed.png: $(TOP)/8_detail_place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_LEF=$(TOP_ENGINE_VIEW) \
@@ -67,5 +119,5 @@ check-floorplan: $(ENGINE)/10_detail_place.odb $(TOP)/8_detail_place.odb
 	  --top $(TOP)/8_detail_place.def --lef $(TOP_ENGINE_VIEW)
 
 clean-top:
-	rm -f $(foreach stage,$(TOP_STAGES),$(TOP)/$(stage).*) $(TOP)/rxe_engine_*.lef $(TOP)/rxe_engine_*.def \
-	  $(TOP)/rxe_top_placed.png $(TOP)/picture.log
+	rm -f $(foreach stage,$(TOP_STAGES) $(TOP_BACK_STAGES),$(TOP)/$(stage).*) $(TOP)/rxe_engine_*.lef $(TOP)/rxe_engine_*.def \
+	  $(TOP)/rxe_top_placed.png $(TOP)/picture.log $(TOP)/rxe_top.gds $(TOP)/gds.log $(TOP)/routed.png $(TOP)/routed_picture.log

@@ -1,0 +1,201 @@
+source $::env(FLOW_DIR)/top/corners.tcl
+read_constraints
+estimate_parasitics -placement
+
+# The engines' clock pins are sinks whose models carry their own insertion
+# delay, so the tree reaches them early by that much and the flops behind
+# them are clocked with the top's own registers.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS)
+
+# Scan chains follow the leaves of the tree. Neighbours in a chain that hang
+# on one leaf see no skew, so the shift path from each QN to the next SI
+# mostly holds without a delay cell: hold repair took some 3,000 buffers in
+# leaf order against 12,700 in the order by place, which then no longer
+# routed. Each chain keeps its flops, its ends and its synchronizer pairs.
+source $::env(FLOW_DIR)/top/detours.tcl
+proc is_flop {inst} {
+  string match SDFH* [[$inst getMaster] getName]
+}
+
+# the next scan input that a net reaches, through repeaters
+proc next_scan_pin {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_flop $inst] && $pin eq "SI" || [[$inst getMaster] getName] eq "rxe_engine" && [string match scan_in* $pin]} {
+        lappend found $iterm
+      } elseif {[is_repeater $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  if {[llength $found] != 1} { error "[llength $found] scan inputs follow net [$net getName]" }
+  lindex $found 0
+}
+
+# D of the second flop comes straight or through repeaters from the first
+proc feeds {first second} {
+  set net [[$second findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return 0 }
+    set inst [$driver getInst]
+    if {$inst eq $first} { return 1 }
+    if {![is_repeater $inst]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set reordered 0
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { if {![string match scan_in* [$bterm getName]]} continue; $bterm getName }]] {
+  set head_pin [next_scan_pin [[$block findBTerm $port] getNet]]
+  set head [$head_pin getNet]
+  set flops {}
+  set pin $head_pin
+  while {[is_flop [$pin getInst]]} {
+    lappend flops [$pin getInst]
+    set pin [next_scan_pin [[[$pin getInst] findITerm QN] getNet]]
+  }
+  set tail_pin $pin
+  if {![llength $flops]} continue
+
+  # units: a flop alone, or a flop with the next one that it feeds, such as
+  # the two stages of a synchronizer
+  set units {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set inst [lindex $flops $index]
+    set next [lindex $flops [expr {$index + 1}]]
+    if {$next ne "" && [feeds $inst $next]} {
+      lappend units [list $inst $next]
+      incr index
+    } else {
+      lappend units [list $inst]
+    }
+  }
+
+  # units by leaf, each leaf with the middle of its units
+  set leaves {}
+  foreach unit $units {
+    dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach unit $members {
+      lassign [place_of [[lindex $unit 0] findITerm CLK]] unit_x unit_y
+      incr x $unit_x
+      incr y $unit_y
+    }
+    dict set centres $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+
+  # Leaves follow the order that the chains were stitched in, from east to
+  # west in columns 10 um wide whose leaves go down and up in turn, so that
+  # each chain still ends beside its first engine. Within a leaf the nearest
+  # unit comes next.
+  set keyed {}
+  dict for {leaf centre} $centres {
+    lassign $centre x y
+    set column [expr {int(floor($x / (10.0 * $dbu)))}]
+    lappend keyed [list [expr {-$column}] [expr {$column % 2 ? -$y : $y}] $leaf]
+  }
+  set at [[[$block findBTerm $port] getBBox] xCenter]
+  set at [list $at [[[$block findBTerm $port] getBBox] yCenter]]
+  set order {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    set members [dict get $leaves [lindex $entry 2]]
+    while {[llength $members]} {
+      set best ""
+      foreach unit $members {
+        lassign [place_of [[lindex $unit 0] findITerm CLK]] x y
+        set distance [expr {abs($x - [lindex $at 0]) + abs($y - [lindex $at 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $unit] }
+      }
+      set unit [lindex $best 1]
+      set members [lsearch -all -inline -exact -not $members $unit]
+      lappend order {*}$unit
+      set at [place_of [[lindex $unit end] findITerm CLK]]
+    }
+  }
+
+  # the chain anew, from the net that fed its first SI to the pin that took
+  # its last QN
+  foreach inst $flops { [$inst findITerm SI] disconnect }
+  $tail_pin disconnect
+  set net $head
+  set length 0
+  set longest 0
+  set previous ""
+  foreach inst $order {
+    set here [place_of [$inst findITerm CLK]]
+    if {$previous ne ""} {
+      set hop [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+      incr length $hop
+      set longest [expr {max($longest, $hop)}]
+    }
+    set previous $here
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+  $tail_pin connect $net
+  puts [format "%s: %d flops on %d leaves, %.0f um of hops, the longest %.1f um" $port [llength $order] [dict size $leaves] \
+    [expr {$length / double($dbu)}] [expr {$longest / double($dbu)}]]
+  incr reordered [llength $order]
+}
+
+# repeaters that fed the old order and now drive nothing
+set removed 1
+set dropped 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![is_repeater $inst]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    incr dropped
+  }
+}
+puts "scan flops in leaf order: $reordered, repeaters left without loads and taken out: $dropped"
+
+# new hops that would cross an engine are led round
+lead_round
+detailed_placement
+
+# port budgets follow the tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+
+report_clock_skew -setup
+report_clock_skew -hold
+foreach clock {clk_core clk_ring} {
+  foreach corner {slow fast} {
+    puts [format "%s mean register latency at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+dict for {index engine} $engines {
+  foreach pin {clk_core clk_ring} {
+    report_arrival -scene slow [get_pins [$engine getName]/$pin]
+  }
+}
+report_corners
+
+source $::env(FLOW_DIR)/common/save.tcl

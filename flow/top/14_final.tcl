@@ -1,0 +1,107 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/top/corners.tcl
+
+# markers that the router left, for the record
+set report [open [file rootname $::env(STAGE_IN)].drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+
+# every gap in the rows filled, taps kept
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+
+# the database and DEF are written before extraction, which drops the
+# router's patches
+source $::env(FLOW_DIR)/common/save.tcl
+
+# parasitics of the routed wires. The kit has one set of extraction rules,
+# so the one file serves both corners.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(STAGE_OUT).spef
+read_spef -corner slow $::env(STAGE_OUT).spef
+read_spef -corner fast $::env(STAGE_OUT).spef
+read_constraints
+write_sdc $::env(STAGE_OUT).sdc
+
+report_clock_skew
+report_corners
+report_checks -path_delay min_max -scenes {slow fast} -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+
+# cells without taps and fill, their SLVT share, and the wire
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP RING} || [$master isBlock]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { incr length [$wire getLength] }
+}
+set summary [open $::env(STAGE_OUT).summary a]
+puts $summary "router_markers $markers"
+puts $summary "cells $cells"
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "wire_length_um %.0f" [expr {$length / double($dbu)}]]
+close $summary
+
+# Scan chains of the final netlist, traced from each scan_in through
+# repeaters to the next SI or engine scan input, and on from each engine's
+# scan output, to scan_out. Each step must hold an even count of inverters,
+# since the shift test expects one inversion for each flop.
+proc next_in_chain {net inverters} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || $master eq "rxe_engine" && [string match scan_in* $pin]} {
+      lappend found [list $iterm $inverters]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set inverted [regexp {^(INV|CKINV)} $master]
+      lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {$inverters + $inverted}]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inverters] }
+  }
+  return $found
+}
+set listing [open $::env(STAGE_OUT).chains w]
+foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { if {![string match scan_in* [$bterm getName]]} continue; $bterm getName }]] {
+  regexp {\[(\d+)\]} $bterm -> chain
+  set net [[$block findBTerm $bterm] getNet]
+  set flops 0
+  set engines_passed 0
+  while {1} {
+    set next [next_in_chain $net 0]
+    if {[llength $next] != 1} { error "chain $chain branches or ends after $flops flops" }
+    lassign [lindex $next 0] next inverters
+    if {$inverters % 2} { error "chain $chain inverts once more before [$next getName]" }
+    if {[string match *dbBTerm $next]} {
+      if {[$next getName] ne "scan_out\[$chain\]"} { error "chain $chain ends on [$next getName]" }
+      break
+    }
+    set inst [$next getInst]
+    puts $listing "$chain\t[$inst getName]"
+    if {[[$inst getMaster] getName] eq "rxe_engine"} {
+      set pin [string map {scan_in scan_out} [[$next getMTerm] getName]]
+      set net [[$inst findITerm $pin] getNet]
+      incr engines_passed
+    } else {
+      set net [[$inst findITerm QN] getNet]
+      incr flops
+    }
+  }
+  puts "chain $chain: $flops top flops and $engines_passed engines"
+}
+close $listing
