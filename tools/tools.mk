@@ -44,8 +44,9 @@ LAYOUT_TOP_BACK = LAYOUT_HOOK=tools/top_layout_hook.tcl laypnr -no_splash --no-g
 # sign-off holds the registers on port paths near the mean arrival.
 TOP_CTS_OPTIONS = -max_skew 30
 
-# The router ends a call early where its count falls slowly, which at the top
-# left 3,000 markers that a longer call cleared; it gets an hour.
+# The router has no time limit of its own, and an hour bounds a call on a
+# route that does not close. The top routes clean in one call of about two
+# minutes.
 TOP_ROUTE_OPTIONS = -droute_time_limit 3600
 
 # The engine behind its clock tree, at the slow and the fast corner, on a
