@@ -80,11 +80,13 @@ engine-pictures: $(ENGINE)/placed.png
 # engine back end, at the slow and the fast corner, on a thread count fixed
 # here so that its results repeat: stage, previous stage
 ENGINE_BACK_THREADS := 6
+ENGINE_BACK_ENV = $(ENGINE_ENV) THREADS=$(ENGINE_BACK_THREADS) CTS_OPTIONS="$(ENGINE_CTS_OPTIONS)" ROUTE_OPTIONS="$(ENGINE_ROUTE_OPTIONS)"
+
 define engine_back_stage
 $(ENGINE)/$(1).inputs: FORCE | $(ENGINE)/$(2).odb
-	$$(call stamp,$(ENGINE)/$(2).odb $(ENGINE)/8_scan_stitch.chains flow/engine/$(1).tcl flow/engine/corners.tcl $(COMMON_TCL) $(ENGINE_SDC) tools/layout_hook.tcl,THREADS=$(ENGINE_BACK_THREADS))
+	$$(call stamp,$(ENGINE)/$(2).odb $(ENGINE)/8_scan_stitch.chains flow/engine/$(1).tcl flow/engine/corners.tcl $(COMMON_TCL) $(ENGINE_SDC) tools/layout_hook.tcl $(ENGINE_ROUTE_CLOSURE),THREADS=$(ENGINE_BACK_THREADS) $(ENGINE_CTS_OPTIONS) $(ENGINE_ROUTE_OPTIONS))
 $(ENGINE)/$(1).odb: $(ENGINE)/$(1).inputs
-	$(ENGINE_ENV) THREADS=$(ENGINE_BACK_THREADS) STAGE_IN=$(ENGINE)/$(2).odb STAGE_OUT=$(ENGINE)/$(1) \
+	$(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE)/$(2).odb STAGE_OUT=$(ENGINE)/$(1) \
 	  $(LAYOUT_ENGINE_BACK) -log $(ENGINE)/$(1).log flow/engine/$(1).tcl > /dev/null || (tail -20 $(ENGINE)/$(1).log; exit 1)
 endef
 
@@ -96,7 +98,7 @@ $(eval $(call engine_back_stage,15_final,14_detail_route))
 
 # hand-off views of the routed engine
 ENGINE_VIEWS := $(ENGINE)/views
-ENGINE_VIEW_ENV = $(ENGINE_ENV) THREADS=$(ENGINE_BACK_THREADS) STAGE_IN=$(ENGINE)/15_final.odb VIEW_DIR=$(ENGINE_VIEWS)
+ENGINE_VIEW_ENV = $(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE)/15_final.odb VIEW_DIR=$(ENGINE_VIEWS)
 
 # the timing models are written without the ports' drivers, since a model
 # counts the driver into every arc

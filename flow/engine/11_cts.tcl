@@ -4,10 +4,9 @@ estimate_parasitics -placement
 # The SRAMs stay on clk_core while the tree is built. The builder gives each
 # its own leaf buffer, hung on the register tree beside the leaf buffers of
 # the registers, and balances it with them. Taken off and hung on the tree
-# afterwards, they arrived 65 ps after the registers. The slew aim at the
-# slow corner is the typical corner's limit.
+# afterwards, they arrived 65 ps after the registers.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -max_slew 60 -max_skew 40
+  -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS)
 
 # port budgets from the mean arrival of the tree
 estimate_parasitics -placement

@@ -3,18 +3,15 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints
 
-# the router leaves its last markers to finish_route, whose own solver closes
-# them where the full route gave up on one via at the die's edge
 set drc_report $::env(STAGE_OUT).drc.rpt
-detailed_route -quick -output_drc $drc_report
-finish_route
+detailed_route {*}$::env(ROUTE_OPTIONS) -output_drc $drc_report
 
-# setup and hold on extracted wires, with the hold margin kept for the top
+# The layout tool's hook closes the route's last markers and repairs setup
+# and hold on extracted wires. The hold margin is kept for the top.
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 6 -extract_args [list -ext_model_file $rules] \
-  -route_args [list -quick -output_drc $drc_report]
-finish_route
-detailed_route -check_only -output_drc $drc_report
+set setup_margin 5
+set hold_margin 6
+source $::env(ROUTE_CLOSURE)
 
 report_clock_skew
 report_corners

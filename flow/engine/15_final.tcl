@@ -55,27 +55,9 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { [$inst getMaster] g
 }
 write_verilog -remove_cells $supply_only $::env(STAGE_OUT).v
 
-# scan chains of the final netlist, traced from each scan_in through
-# buffers and inverters to the next SI pin. Each must hold the flops of the
-# stitched chain in the same order, and each step an even count of
-# inverters, since the shift test expects one inversion for each flop.
-proc next_in_chain {net inverters} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list $inst $inverters]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-      lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {$inverters + [string match INV* $master]}]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inverters] }
-  }
-  return $found
-}
+# scan chains of the final netlist, each with the flops of the stitched
+# chain in the same order
+source $::env(FLOW_DIR)/common/scan_trace.tcl
 set stitched [open $::env(ENGINE_DIR)/8_scan_stitch.chains]
 set expected {}
 foreach line [split [string trim [read $stitched]] \n] {
@@ -85,21 +67,8 @@ foreach line [split [string trim [read $stitched]] \n] {
 close $stitched
 set listing [open $::env(STAGE_OUT).chains w]
 dict for {chain flops} $expected {
-  set traced {}
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while {1} {
-    set next [next_in_chain $net 0]
-    if {[llength $next] != 1} { error "chain $chain branches or ends after [llength $traced] flops" }
-    lassign [lindex $next 0] next inverters
-    if {$inverters % 2} { error "chain $chain inverts once more before [$next getName]" }
-    if {[string match *dbBTerm $next]} {
-      if {[$next getName] ne "scan_out\[$chain\]"} { error "chain $chain ends on [$next getName]" }
-      break
-    }
-    lappend traced [$next getName]
-    puts $listing "$chain\t[$next getName]"
-    set net [[$next findITerm QN] getNet]
-  }
+  set traced [lmap inst [trace_chain $chain] { $inst getName }]
+  foreach name $traced { puts $listing "$chain\t$name" }
   if {$traced ne $flops} { error "chain $chain differs from the stitched one" }
   puts "chain $chain: [llength $traced] flops, as stitched"
 }

@@ -33,7 +33,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box getWireShapeType] ne "FOLLOWPIN"} continue
-      if {abs([$box xMax] - $edge) > 50 || [$box yCenter] ni $corners} continue
+      if {abs([$box xMax] - $edge) > 50 || ([$box yMin] + [$box yMax]) / 2 ni $corners} continue
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       if {[$box isVia]} {
         set via [$box getBlockVia]

@@ -53,52 +53,18 @@ puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "wire_length_um %.0f" [expr {$length / double($dbu)}]]
 close $summary
 
-# Scan chains of the final netlist, traced from each scan_in through
-# repeaters to the next SI or engine scan input, and on from each engine's
-# scan output, to scan_out. Each step must hold an even count of inverters,
-# since the shift test expects one inversion for each flop.
-proc next_in_chain {net inverters} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SI" || $master eq "rxe_engine" && [string match scan_in* $pin]} {
-      lappend found [list $iterm $inverters]
-    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-      set inverted [regexp {^(INV|CKINV)} $master]
-      lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {$inverters + $inverted}]]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list $bterm $inverters] }
-  }
-  return $found
-}
+# scan chains of the final netlist, through the engines
+source $::env(FLOW_DIR)/common/scan_trace.tcl
 set listing [open $::env(STAGE_OUT).chains w]
 foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { if {![string match scan_in* [$bterm getName]]} continue; $bterm getName }]] {
   regexp {\[(\d+)\]} $bterm -> chain
-  set net [[$block findBTerm $bterm] getNet]
   set flops 0
   set engines_passed 0
-  while {1} {
-    set next [next_in_chain $net 0]
-    if {[llength $next] != 1} { error "chain $chain branches or ends after $flops flops" }
-    lassign [lindex $next 0] next inverters
-    if {$inverters % 2} { error "chain $chain inverts once more before [$next getName]" }
-    if {[string match *dbBTerm $next]} {
-      if {[$next getName] ne "scan_out\[$chain\]"} { error "chain $chain ends on [$next getName]" }
-      break
-    }
-    set inst [$next getInst]
+  foreach inst [trace_chain $chain] {
     puts $listing "$chain\t[$inst getName]"
     if {[[$inst getMaster] getName] eq "rxe_engine"} {
-      set pin [string map {scan_in scan_out} [[$next getMTerm] getName]]
-      set net [[$inst findITerm $pin] getNet]
       incr engines_passed
     } else {
-      set net [[$inst findITerm QN] getNet]
       incr flops
     }
   }

@@ -54,8 +54,8 @@ foreach mterm [$master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [[$box getTechLayer] getName]
-      if {$layer eq "M4" && $m4_pin eq ""} { set m4_pin [$box yCenter] }
-      if {$layer eq "M5" && $m5_pin eq ""} { set m5_pin [$box xCenter] }
+      if {$layer eq "M4" && $m4_pin eq ""} { set m4_pin [expr {([$box yMin] + [$box yMax]) / 2}] }
+      if {$layer eq "M5" && $m5_pin eq ""} { set m5_pin [expr {([$box xMin] + [$box xMax]) / 2}] }
     }
   }
 }

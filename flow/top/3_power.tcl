@@ -38,15 +38,13 @@ $engine_master setType RING
 set margin [expr {round(0.6 * $dbu)}]
 set cuts {}
 foreach engine [dict values $engines] {
-  set transform [$engine getTransform]
   set strip ""
   foreach mterm [[$engine getMaster] getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} continue
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
         if {[[$shape getTechLayer] getName] ne "M5"} continue
-        set box [odb::new_Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        $transform apply $box
+        set box [placed_rect $engine $shape]
         if {$strip eq ""} {
           set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         } else {
@@ -110,7 +108,7 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      dict lappend straps $net [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box getDX] / double($dbu)}]]
+      dict lappend straps $net [list [expr {([$box xMin] + [$box xMax]) / 2 / double($dbu)}] [expr {[$box getDX] / double($dbu)}]]
     }
   }
 }

@@ -36,7 +36,7 @@ foreach inst $repeaters {
 proc pin_place {iterm} {
   if {[catch {$iterm getAvgXY} place] || ![lindex $place 0]} {
     set box [[$iterm getInst] getBBox]
-    return [list [$box xCenter] [$box yCenter]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   lrange $place 1 2
 }

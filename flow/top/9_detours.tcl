@@ -15,7 +15,8 @@ puts "corridors at [lmap band $corridors { format %.1f-%.1f {*}[lmap y $band { e
 set pin_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set pin_buffers {}
 dict for {index engine} $engines {
-  set centre [[$engine getBBox] xCenter]
+  set outline [$engine getBBox]
+  set centre [expr {([$outline xMin] + [$outline xMax]) / 2}]
   set pins {}
   foreach iterm [$engine getITerms] {
     if {![$iterm isInputSignal] || ![string match desc* [[$iterm getMTerm] getName]]} continue
@@ -70,15 +71,13 @@ set notch_edges {}
 set notch_floors {}
 foreach inst [dict values $engines] {
   set outline [$inst getBBox]
-  set transform [$inst getTransform]
   foreach obstruction [[$inst getMaster] getObstructions] {
     if {[[$obstruction getTechLayer] getName] ne "M1"} continue
-    set box [odb::new_Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-    $transform apply $box
-    if {[$box getDY] == [$outline getDY]} {
+    set box [placed_rect $inst $obstruction]
+    if {[$box dy] == [$outline getDY]} {
       if {[$box xMax] < [$outline xMax]} { lappend notch_edges [$box xMax] }
       if {[$box xMin] > [$outline xMin]} { lappend notch_edges [$box xMin] }
-    } elseif {[$box getDX] == [$outline getDX]} {
+    } elseif {[$box dx] == [$outline getDX]} {
       if {[$box yMax] < [$outline yMax]} { lappend notch_floors [$box yMax] }
       if {[$box yMin] > [$outline yMin]} { lappend notch_floors [$box yMin] }
     }
@@ -90,7 +89,7 @@ set spine_west [$core xMin]
 set spine_east [$core xMax]
 foreach inst [dict values $engines] {
   set outline [$inst getBBox]
-  if {[$outline xCenter] < ([$core xMin] + [$core xMax]) / 2} {
+  if {([$outline xMin] + [$outline xMax]) / 2 < ([$core xMin] + [$core xMax]) / 2} {
     set spine_west [expr {max($spine_west, [$outline xMax])}]
   } else {
     set spine_east [expr {min($spine_east, [$outline xMin])}]

@@ -10,11 +10,9 @@ set spans {}
 foreach inst [dict values $engines] {
   set outline [$inst getBBox]
   lappend spans [list [$outline yMin] [$outline yMax]]
-  set transform [$inst getTransform]
   foreach obstruction [[$inst getMaster] getObstructions] {
     if {[[$obstruction getTechLayer] getName] ne "M1"} continue
-    set box [odb::new_Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-    $transform apply $box
+    set box [placed_rect $inst $obstruction]
     lappend engine_boxes [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
                                [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
   }
@@ -69,7 +67,7 @@ proc place_of {object} {
   }
   if {![catch {$object getAvgXY} place] && [lindex $place 0]} { return [lrange $place 1 2] }
   set box [[$object getInst] getBBox]
-  list [$box xCenter] [$box yCenter]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 proc driver_of {net} {
   foreach bterm [$net getBTerms] {

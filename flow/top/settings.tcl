@@ -14,6 +14,19 @@ proc routing_layers {} {
 }
 if {[llength [$block getTrackGrids]]} { routing_layers }
 
+# A shape of an instance's master in die coordinates. The corners are
+# transformed one at a time, because OpenROAD takes a point there but no
+# rectangle from Tcl.
+proc placed_rect {inst shape} {
+  set transform [$inst getTransform]
+  set low [odb::new_Point [$shape xMin] [$shape yMin]]
+  set high [odb::new_Point [$shape xMax] [$shape yMax]]
+  $transform apply $low
+  $transform apply $high
+  odb::new_Rect [expr {min([$low x], [$high x])}] [expr {min([$low y], [$high y])}] \
+    [expr {max([$low x], [$high x])}] [expr {max([$low y], [$high y])}]
+}
+
 # engines by index, from their instance names
 set engines {}
 foreach inst [$block getInsts] {
