@@ -14,3 +14,6 @@ xcheck:
 	  --threads 1 --build-threads $(SIM_THREADS) \
 	  > $(XCHECK)/run.log 2>&1 || (grep -m 20 -i error $(XCHECK)/run.log; tail -5 $(XCHECK)/run.log; exit 1)
 	grep -E '^xcheck: .*, 0 unknown$$' $(XCHECK)/run.log
+
+# the scan shift test of the final netlists, in four states
+SCAN_SIMULATE = $(SIMULATOR) sim -f {files} --top {top} --timescale 1ns/1ps --threads 1 --build-threads $(SIM_THREADS)

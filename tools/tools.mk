@@ -58,8 +58,20 @@ TOP_ROUTE_OPTIONS = -droute_time_limit 3600
 # which no step fills (DRT-9890); the kit's DRC deck has no density rule.
 # The kit has no antenna rules either, which each antenna check reports
 # (ANT-9700).
-LAYOUT_ENGINE_BACK = LAYOUT_HOOK=tools/layout_hook.tcl laypnr -no_splash --no-guess -threads $(ENGINE_BACK_THREADS) -exit \
+LAYOUT_ENGINE_BACK = LAYOUT_HOOK=tools/layout_hook.tcl ROUTE_CLOSURE=$(ENGINE_ROUTE_CLOSURE) \
+  laypnr -no_splash --no-guess -threads $(ENGINE_BACK_THREADS) -exit \
   --allow STA-1556 --allow GRT-0041 --allow DRT-9890 --allow ANT-9700
+
+# The engine's tree is bounded in skew as the top's is, and aims at the
+# typical corner's clock slew limit at the slow corner.
+ENGINE_CTS_OPTIONS = -max_slew 60 -max_skew 40
+
+# The engine's router leaves its last markers to finish_route, whose own
+# solver closed them where the full route gave up on one via at the die's
+# edge. The hook that 14_detail_route.tcl sources closes them, repairs
+# setup and hold on extracted wires, and counts the markers left.
+ENGINE_ROUTE_OPTIONS = -quick
+ENGINE_ROUTE_CLOSURE = tools/route_closure.tcl
 
 # the engine's final timing models, which leave out the bounds between the
 # clocks as the placed one does
