@@ -21,8 +21,9 @@ step() {
   fi
 }
 
-# function: lock, design description and bench on the RTL
+# function: lock, design description, bench and coverage on the RTL
 step bench signoff run signoff/rxe_top.toml --only lock,design,bench --out build/ci/bench
+step coverage signoff run signoff/rxe_top.toml --only coverage -j 8 --out build/ci/coverage
 step mutants signoff run signoff/rxe_top.toml --only mutants -j 8 --out build/ci/mutants
 step model-selftest make model-selftest
 step six-engines make test-six-engines

@@ -13,16 +13,23 @@ module rxe_output_monitor (
   import rxe_scoreboard_pkg::*;
 
   bit held;
+  bit defined;
   logic [159:0] held_data;
   string name;
 
   initial begin
     ready = 1'b0;
     held = 1'b0;
+    defined = 1'b0;
     held_data = '0;
     forever begin
       @(posedge clk);
       name = stream == 2'(STREAM_EVT) ? "evt" : $sformatf("cmd%0d", stream);
+
+      // at power-up the registers behind the pins hold any value until the
+      // first core reset has reached them, so nothing is judged before then
+      if (core_reset_active && core_reset_cycles >= CORE_RESET_SETTLE)
+        defined = 1'b1;
 
       // valid holds its data until taken
       if (held && !core_reset_active && (!valid || data != held_data))
@@ -33,7 +40,7 @@ module rxe_output_monitor (
       if (valid && core_reset_active && core_reset_cycles >= CORE_RESET_SETTLE)
         fail($sformatf("%s_valid high %0d cycles into a core reset", name, core_reset_cycles));
 
-      if (valid && ready) begin
+      if (defined && valid && ready) begin
         last_output_cycle = core_cycle;
         scoreboard::observe(stream == 2'(STREAM_EVT) ? KIND_EVT : KIND_CMD, int'(stream), data);
       end

@@ -59,6 +59,13 @@ module rxe_ring_bfm (
     ring_in_flight = kept;
   endfunction
 
+  // a lone header is its own trailer, whose status bits the node may write
+  function automatic bit same_header(ring_packet_t expected);
+    logic [31:0] mask;
+    mask = expected.length == 1 ? 32'hffff_fffc : 32'hffff_ffff;
+    return collected.size() == expected.length && (collected[0] & mask) == (expected.words[0] & mask);
+  endfunction
+
   function automatic void finish(bit tolerant);
     ring_packet_t expected;
     ring_result_t result;
@@ -68,7 +75,7 @@ module rxe_ring_bfm (
     // a packet sent just after a reset may have been dropped whole
     while (ring_in_flight.size() > 0) begin
       expected = ring_in_flight[0];
-      if (collected.size() == expected.length && collected[0] == expected.words[0])
+      if (same_header(expected))
         break;
       if (!expected.may_vanish && !tolerant)
         break;
@@ -83,7 +90,7 @@ module rxe_ring_bfm (
 
     expected = ring_in_flight.pop_front();
     last = expected.length - 1;
-    if (collected.size() != expected.length || collected[0] != expected.words[0]) begin
+    if (!same_header(expected)) begin
       fail($sformatf("ring packet header %h length %0d came back as header %h length %0d", expected.words[0],
                      expected.length, collected[0], collected.size()));
       result.lost = 1'b1;

@@ -649,6 +649,26 @@ class scoreboard;
     deactivate(connection);
   endfunction
 
+  // answered done, then dropped by a reset before the core took it
+  static function void ring_dropped(int connection);
+    hypothesis_t kept [$];
+    if (ring_op[connection].kind == OP_NONE) begin
+      fail($sformatf("no ring request open on %s to be dropped", connection_text(connection)));
+      return;
+    end
+    for (int k = 0; k < hypotheses[connection].size(); k++)
+      if (!hypotheses[connection][k].ring_applied)
+        kept.push_back(hypotheses[connection][k]);
+    if (kept.size() == 0) begin
+      fail($sformatf("a ring request on %s took effect before the reset that drops it", connection_text(connection)));
+      kept = hypotheses[connection];
+    end
+    hypotheses[connection] = kept;
+    close_ring(connection);
+    reduce(connection, hypotheses[connection]);
+    deactivate(connection);
+  endfunction
+
   // close settled operations once nothing that might precede them is left unplaced
   static function void settle_tick();
     for (int i = settling.size() - 1; i >= 0; i--) begin

@@ -74,6 +74,15 @@ module rxe_tb;
       scoreboard::flush();
   end
 
+  // the design's own assertions would judge the random state of power-up, so
+  // they are switched on once both resets have been applied and released
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_core_n === 1'b0 && rst_ring_n === 1'b0);
+    wait (rst_core_n === 1'b1 && rst_ring_n === 1'b1);
+    $asserton(0, dut);
+  end
+
   // design
   rxe_top dut (
     .clk_core(clk_core),

@@ -25,6 +25,7 @@
     int other;
     int pair;
     int stream;
+    int run;
     int retries;
     int total;
     ccb_t ccb;
@@ -87,6 +88,26 @@
     settle("both ports");
     ccb_check(stream);
     ccb_check(single);
+
+    // an install of a connection in the middle of its own back-to-back run waits for the run's write-backs, so
+    // the segments after it see the installed ccb
+    run = connection_id(3, 7);
+    for (int round = 0; round < 16; round++) begin
+      ccb = stimulus::random_established();
+      fork
+        install(run, ccb);
+        if (round > 0) begin
+          cycles(random_range(0, 150));
+          for (int i = 0; i < 20; i++)
+            send(round % 2, stimulus::data_segment(run, 0));
+        end
+      join
+      stimulus::peer_from_ccb(run, ccb);
+      for (int i = 0; i < 4; i++)
+        send(round % 2, stimulus::data_segment(run, 0));
+      wait_connection(run, 4000);
+    end
+    ccb_check(run);
   endtask
 
   // rst, syn and fin in every state, wrap, zero windows and paws
@@ -370,6 +391,7 @@
     ccb_t settled;
     option_list_t options;
     int connection;
+    int serial;
 
     // every layout on every engine. The engines alternate so that installs back to back meet different nodes.
     for (int layout = 0; layout < LAYOUTS; layout++)
@@ -457,6 +479,49 @@
       end
     settle("option walk");
 
+    // one step of the walk between any two positions, with a timestamps option where it lands
+    for (int start = 0; start <= OPT_BYTES - 12; start++)
+      for (int landing = start + 2; landing <= OPT_BYTES - 10; landing++) begin
+        connection = connection_id((start + landing) % ENGINES, 540);
+        options = stimulus::unknown_option(reach_position(start), landing - start);
+        walk_segment(connection, fill_rest(options_add_timestamps(options, tsval, 32'd0)));
+        tsval = tsval + 32'd1;
+      end
+    settle("walk steps");
+
+    // a nop is one byte, even where the byte after it could be read as a length. The kind after the nop is the
+    // distance to a decoy timestamps option inside the option that follows, where only a misread walk starts.
+    for (int start = 0; start <= OPT_BYTES - 12; start++)
+      for (int distance = 2; start + distance <= OPT_BYTES - 10; distance++) begin
+        connection = connection_id((start + distance) % ENGINES, 540);
+        options = options_add_byte(reach_position(start), 8'd1);
+        options = options_add_byte(options, 8'(distance));
+        if (distance == 2) begin
+          // the decoy begins at the length byte, and nops in its echo field carry the walk past it
+          options = options_add_timestamps(options, ~tsval, 32'h0101_0101);
+        end else begin
+          options = options_add_byte(options, 8'(distance + 9));
+          options = stimulus::padding(options, distance - 3);
+          options = options_add_timestamps(options, ~tsval, 32'd0);
+        end
+        walk_segment(connection, fill_rest(options));
+      end
+    settle("nops before a length");
+
+    // a second timestamps option, whose value must not count, after the first at every pair of positions
+    for (int first = 0; first <= OPT_BYTES - 20; first++)
+      for (int second = first + 10; second <= OPT_BYTES - 10; second++) begin
+        connection = connection_id((first + second) % ENGINES, 540);
+        options = options_add_timestamps(reach_position(first), tsval, 32'd0);
+        if (second == first + 11)
+          options = options_add_byte(options, 8'd1);
+        else if (second > first + 11)
+          options = stimulus::unknown_option(options, second - first - 10);
+        walk_segment(connection, fill_rest(options_add_timestamps(options, ~tsval, 32'd0)));
+        tsval = tsval + 32'd1;
+      end
+    settle("second timestamps");
+
     // option walk in syn-acks. Kind 2 and length 4 alternate in the decoy, so that a start taken inside it
     // finds an MSS or a SACK permitted option.
     list.delete();
@@ -480,6 +545,55 @@
                                                         decoy_rest(reach_position(position), 8'd2, 8'd4), 0));
       end
     settle("option walk in syn-acks");
+
+    // the nop again in syn-acks, where the misread walk lands beyond the last place for a timestamps option. The
+    // decoy is a SACK permitted option, or a window scale where the option after the nop is of kind 4 itself.
+    list.delete();
+    serial = 0;
+    for (int landing = OPT_BYTES - 9; landing <= OPT_BYTES - 2; landing++)
+      for (int start = 0; start <= landing - 2; start++) begin
+        if ((landing - start == 2 || landing - start == 4) && landing > OPT_BYTES - 3)
+          continue;
+        ccb = stimulus::make_ccb(ST_SYN_SENT, '0, 30'd8_000_000, random32(), '0, 16'd0);
+        ccb.high.snd_nxt = ccb.high.snd_una + 32'd1;
+        ccb.low.rcv_scale = 4'd7;
+        ccb.low.ws_ok = 1'b1;
+        ccb.low.sack_ok = 1'b1;
+        ccb.low.ts_ok = 1'b1;
+        list.push_back('{connection: 13'(connection_id(serial % ENGINES, 700 + serial / ENGINES)), ccb: ccb});
+        serial++;
+      end
+    install_batch(list, retries);
+    serial = 0;
+    for (int landing = OPT_BYTES - 9; landing <= OPT_BYTES - 2; landing++)
+      for (int start = 0; start <= landing - 2; start++) begin
+        int distance;
+        distance = landing - start;
+        if ((distance == 2 || distance == 4) && landing > OPT_BYTES - 3)
+          continue;
+        connection = connection_id(serial % ENGINES, 700 + serial / ENGINES);
+        options = options_add_byte(reach_position(start), 8'd1);
+        options = options_add_byte(options, 8'(distance));
+        if (distance == 2) begin
+          // an MSS option around the decoy, whose length byte is the decoy's kind
+          options = options_add_byte(options, 8'd4);
+          options = options_add_byte(options, 8'd2);
+          options = options_add_byte(options, 8'd16);
+        end else if (distance == 4) begin
+          options = options_add_byte(options, 8'(distance + 2));
+          options = stimulus::padding(options, distance - 3);
+          options = options_add_ws(options, 8'd5);
+        end else begin
+          options = options_add_byte(options, 8'(distance + 1));
+          options = stimulus::padding(options, distance - 3);
+          options = options_add_sack_permitted(options);
+        end
+        ccb = scoreboard::current_ccb(connection);
+        send(serial % 2, stimulus::segment(connection, random32(), ccb.high.snd_nxt, 16'd29200, TCP_SYN | TCP_ACK,
+                                           16'd0, fill_rest(options), 0));
+        serial++;
+      end
+    settle("nops in syn-acks");
   endtask
 
   // options up to a position
@@ -1003,6 +1117,7 @@
     int update_connection;
     int advance_connection;
     int reopen_connection;
+    int passive_connection;
     ring_result_t result;
     logic [1:0] status;
     logic [31:0] data;
@@ -1099,6 +1214,25 @@
     check_count++;
     if (result.status != RING_STATUS_ERROR)
       fail($sformatf("install at the top node answered %0d", result.status));
+
+    // a lone header, which is also its trailer, at the top's node and at an engine's
+    for (int i = 0; i < 2; i++) begin
+      int node;
+      node = 3 * i;
+      ring_await(stimulus::ring_post(4'(node), RING_REG_READ, REG_STATUS, '0, -1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_ERROR)
+        fail($sformatf("lone header to node %0d answered %0d, expected error", node, result.status));
+    end
+
+    // writes to the top's read-only and reserved registers are ignored
+    reg_write(0, REG_BAD_ENGINE_COUNT0, 32'h55, RING_STATUS_DONE);
+    reg_write(0, 20'h0003f, 32'hffff_ffff, RING_STATUS_DONE);
+    reg_expect(0, REG_BAD_ENGINE_COUNT0, 32'hffff_ffff, 32'd0);
+    reg_expect(0, 20'h00012, 32'hffff_ffff, 32'd0);
+    reg_expect(0, 20'h0003f, 32'hffff_ffff, 32'd0);
+
+    // nodes that do not exist
     for (int i = 0; i < 3; i++) begin
       int node;
       node = i == 0 ? 9 : i == 1 ? 10 : 15;
@@ -1151,11 +1285,47 @@
     settle("waiting field update");
     ccb_check(connection);
 
+    // a field update answered done is taken by the core only at its admission. A ring reset while it still waits
+    // drops it, and the segments after it see the ccb without it.
+    list.delete();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ccb = stimulus::random_established();
+      stimulus::peer_from_ccb(connection_id(engine, 70), ccb);
+      list.push_back('{connection: 13'(connection_id(engine, 70)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    set_ready(STREAM_CMD0, READY_LOW, 0);
+    set_ready(STREAM_CMD1, READY_LOW, 0);
+    for (int i = 0; i < 8; i++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        send(i % 2, stimulus::data_segment(connection_id(engine, 70), 0));
+    cycles(120);
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      field_update_call(connection_id(engine, 70), UPDATE_RCV_WND, 1'b0, 32'd10, retries);
+      ring_await(stimulus::ring_post(4'(1 + engine), RING_REG_READ, REG_STATUS, '0, 1, 0, 1'b0), result, 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_DONE || !result.words[1][1])
+        fail($sformatf("STATUS of node %0d with a field update waiting answered %0d with %h", 1 + engine,
+                       result.status, result.words[1]));
+    end
+    ring_reset_pulse(RESET_NS);
+    for (int engine = 0; engine < ENGINES; engine++)
+      scoreboard::ring_dropped(connection_id(engine, 70));
+
+    // the nodes leave the reset on different ring cycles, and a packet sent before the last may vanish
+    ring_cycles(24);
+    wait_ring_ready();
+    all_ready();
+    settle("field updates dropped at a ring reset");
+    for (int engine = 0; engine < ENGINES; engine++)
+      ccb_check(connection_id(engine, 70));
+
     // ccb reads against segments of the same connection
     read_connection = connection_id(2, 60);
     update_connection = connection_id(3, 61);
     advance_connection = connection_id(4, 62);
     reopen_connection = connection_id(5, 63);
+    passive_connection = connection_id(6, 64);
     list.delete();
     ccb = stimulus::random_established();
     stimulus::peer_from_ccb(read_connection, ccb);
@@ -1171,6 +1341,9 @@
     ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd1000, 32'd100, 32'd200, 16'd500);
     stimulus::peer_from_ccb(reopen_connection, ccb);
     list.push_back('{connection: 13'(reopen_connection), ccb: ccb});
+    ccb = stimulus::make_ccb(ST_ESTABLISHED, random32(), 30'd20000, snd_start, snd_start, 16'd500);
+    stimulus::peer_from_ccb(passive_connection, ccb);
+    list.push_back('{connection: 13'(passive_connection), ccb: ccb});
     install_batch(list, retries);
 
     for (int i = 0; i < 24; i++)
@@ -1217,6 +1390,20 @@
          16'd0);
     settle("our fin acknowledged");
     ccb_check(advance_connection);
+
+    // our fin after the peer's, then its acknowledgement
+    push(0, passive_connection, stimulus::peers[passive_connection].seq, snd_start, 16'd800, TCP_ACK | TCP_FIN,
+         16'd0);
+    settle("peer's fin");
+    expect_state(passive_connection, ST_CLOSE_WAIT);
+    field_update_call(passive_connection, UPDATE_SND_NXT, 1'b1, snd_start + 32'd1, retries);
+    ccb_check(passive_connection);
+    expect_state(passive_connection, ST_LAST_ACK);
+    push(1, passive_connection, stimulus::peers[passive_connection].seq + 32'd1, snd_start + 32'd1, 16'd800,
+         TCP_ACK, 16'd0);
+    settle("last ack");
+    expect_state(passive_connection, ST_CLOSED);
+    ccb_check(passive_connection);
 
     // window closed by data, reopened by the ring
     ccb = scoreboard::current_ccb(reopen_connection);
