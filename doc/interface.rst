@@ -673,7 +673,9 @@ A node collects a whole packet in ring-side registers before anything
 crosses to the core. It answers retry while its crossing is busy with an
 earlier request, while its core side is in reset or scrubbing the CCBs, and
 while a field update waits for admission. A write, install or field update
-answered done is carried out, unless a core reset comes first. A read of a
+answered done is carried out, unless a reset of either domain comes before
+the core takes it. The core takes a field update only when it admits it, so a
+ring reset can still drop one that waits for admission. A read of a
 core-side register or a CCB is answered retry the first time, and the node
 fetches the value into a ring-side snapshot. A repeat of the same read finds
 the snapshot and is answered done with the data. Any other request in between
@@ -794,6 +796,12 @@ registers are read-only, so this changes nothing.
        ignored until the reset ends. A request that has not yet reached the
        core is dropped. The core side keeps processing segments, and its
        CCBs and registers keep their values.
+
+A reset reaches the port registers through the two-stage synchronizer of
+its domain, so the ports follow the table above from the third rising edge of
+their clock after the reset input falls, or the fourth when the fall is too
+close to an edge to be caught. At power-up the outputs have no defined value
+before that edge.
 
 No port accepts a transfer while the logic behind it is in reset: the
 descriptor ports during a core reset, the ring input during a ring reset.

@@ -99,6 +99,35 @@ joins the two domains because no scan chain mixes them. Setup uncertainty is
 35 ps and hold uncertainty 8 ps in both modes. Setup and hold are met at SS
 and FF.
 
+Clock trees
+-----------
+
+Each level builds its own trees. The engine's Liberty views carry its clock
+insertion, and the top's tree clocks each engine's clock pin early by that
+amount, so that the engines' registers arrive with the top's. The limits below
+are at SS and FF on the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - figure
+     - limit
+     - reason
+   * - skew within one level's own registers and SRAMs
+     - 58.8 ps
+     - 5% of the core period, the spread that sign-off allows port registers
+   * - latest clock arrival in the engine alone
+     - 294 ps
+     - 25% of the core period, leaving the top the other 25%
+   * - latest clock arrival at the top, engines' registers included
+     - 588 ps
+     - with 5% derates early and late, the insertion costs at most 5% of the
+       period
+   * - mean arrival at the engines' registers against the top's
+     - 30 ps
+     - the distance from the mean that sign-off allows a port register
+
 Data flow and dispatch
 ======================
 
