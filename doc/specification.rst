@@ -955,3 +955,12 @@ as a request, and a ring reset at the core's answer let the ring end answer
 its next request at once. The receive model then passed with 1,629,229
 states, the pipeline model with 1,077,541 and the crossing model with
 11,084,709.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f994c14, the last change to ``rtl/``. That change
+added assertions outside synthesis and left both synthesized netlists
+unchanged. From freeze on, CI runs the coverage check beside the bench and the
+mutants, and an RTL change needs a reason from a report, a review or a failing
+test, given in its commit message.
