@@ -472,17 +472,20 @@ module rxe_engine
 
 `ifndef SYNTHESIS
   // engine_id is tied at the top, so its hold paths are not timed
-  logic core_started = 1'b0;
-  logic ring_started = 1'b0;
+  // Two edges pass before the first check, because a simulator may sample
+  // the start flag after its first update and has no earlier value of
+  // engine_id then.
+  logic [1:0] core_started = 2'b00;
+  logic [1:0] ring_started = 2'b00;
 
-  always_ff @(posedge clk_core) core_started <= 1'b1;
-  always_ff @(posedge clk_ring) ring_started <= 1'b1;
+  always_ff @(posedge clk_core) core_started <= {core_started[0], 1'b1};
+  always_ff @(posedge clk_ring) ring_started <= {ring_started[0], 1'b1};
 
-  engine_id_static_core: assert property (@(posedge clk_core) disable iff (core_reset || !core_started)
+  engine_id_static_core: assert property (@(posedge clk_core) disable iff (core_reset || !core_started[1])
     $stable(engine_id))
     else $error("engine_id changed after reset");
 
-  engine_id_static_ring: assert property (@(posedge clk_ring) disable iff (ring_reset || !ring_started)
+  engine_id_static_ring: assert property (@(posedge clk_ring) disable iff (ring_reset || !ring_started[1])
     $stable(engine_id))
     else $error("engine_id changed after reset");
 `endif
