@@ -1,6 +1,12 @@
 include = "signoff/rxe_top.limits.toml"
 design = "design.json"
 
+# The engine's view as laid out is of class RING, so that the top's cells
+# fill its notch. The power and IR checks count only blocks, and run with
+# -D engine_lef=build/top/rxe_engine_block.lef, the same view as a block.
+[vars]
+engine_lef = "build/top/rxe_engine_view.lef"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxe_top_func.sdc"]
@@ -24,7 +30,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "rxe_engine"
-lef = "build/top/rxe_engine_view.lef"
+lef = "$engine_lef"
 gds = "build/engine/views/rxe_engine.gds"
 lib = { slow = "build/engine/views/rxe_engine_ss.lib", typical = "build/engine/views/rxe_engine_tt.lib", fast = "build/engine/views/rxe_engine_ff.lib" }
 

@@ -102,7 +102,14 @@ $(TOP)/routed.png: $(TOP)/14_final.odb flow/top/picture.tcl
 	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/routed_picture.log 2>&1 \
 	  || (tail -20 $(TOP)/routed_picture.log; exit 1)
 
-top-gds: $(TOP)/rxe_top.gds
+# The same view as a block, for the power and IR checks of the sign-off,
+# which count only blocks as macros. The top is laid out with the ring view,
+# whose notch the top's cells fill.
+$(TOP)/rxe_engine_block.lef: $(TOP_ENGINE_VIEW)
+	sed 's/^  CLASS RING ;$$/  CLASS BLOCK ;/' $< > $@
+	grep -q '^  CLASS BLOCK ;$$' $@
+
+top-gds: $(TOP)/rxe_top.gds $(TOP)/rxe_engine_block.lef
 top-pictures: $(TOP)/routed.png
 
 # picture of the placed top, drawn by OpenROAD from the DEF
