@@ -203,6 +203,12 @@ signoff: engine-final top-gds top-pictures
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# pictures for the documents, drawn from the routed layouts
+.PHONY: doc-pictures
+doc-pictures: $(ENGINE)/routed.png $(TOP)/routed.png
+	convert $(ENGINE)/routed.png -resize 600x doc/images/rxe_engine_routed.png
+	convert $(TOP)/routed.png -resize 600x doc/images/rxe_top_routed.png
+
 # the continuous-integration steps
 .PHONY: ci
 ci:

@@ -91,3 +91,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 3,356 cells
      - first whole sign-off, engine
+   * - 2026-12-20 6b2f417
+     - engine
+     - routed, sign-off
+     - +66.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 3,356 cells
+     - SIGNOFF PASS, run in the README
+   * - 2026-12-20 2780e8a
+     - top
+     - routed, extracted
+     - +86.9
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 10,627 cells
+     - top routing

@@ -1,0 +1,74 @@
+==========================
+Sign-off of both levels
+==========================
+
+Both levels were rebuilt from a clean build folder (synthesis, engine to GDS
+and views, top to GDS, about 8 minutes in all) and the sign-off was run whole
+on each, one level at a time. The first whole run of the top was stopped by
+the machine's memory limit during its DRC step, while the engine's run and CI
+ran beside it; the runs below ran with the top alone.
+
+Engine
+======
+
+``signoff run signoff/rxe_engine.toml --out build/signoff/rxe_engine``,
+commit c85226b with the pending list of 3f379cd, 14 minutes:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  placement    4 of 4 items passed, 39 s
+   PASS  grid         7 of 7 items passed, 66 s
+   PASS  crossings    8 of 8 items passed, 77 s
+   PASS  design       14 of 14 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 83 s
+   PASS  macros       11 of 11 items passed, 133 s
+   PASS  parasitics   3 of 3 items passed, 140 s
+   PASS  electrical   13 of 13 items passed, 140 s
+   PASS  corners      11 of 11 items passed, 143 s
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  rtl          6 of 6 items passed, 154 s
+   PASS  lvs          7 of 7 items passed, 206 s
+   PASS  routing      6 of 6 items passed, 280 s
+   PASS  bench        14 of 14 items passed, 465 s
+   PASS  coverage     3 of 3 items passed, 475 s
+   PASS  clocks       16 of 16 items passed, 513 s
+   PASS  constrained  19 of 19 items passed, 514 s
+   PASS  exceptions   3 of 3 items passed, 514 s
+   PASS  sdc          21 of 21 items passed, 515 s
+   PASS  gatesim      20 of 20 items passed, 549 s
+   PASS  drc          3 of 3 items passed, 567 s
+   PASS  power        4 of 4 items passed, 597 s
+   PASS  mutants      2 of 2 items passed, 632 s
+   PASS  ir           2 of 2 items passed, 826 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rxe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Item lines from its report:
+
+::
+
+   slack setup/func/SS    0.066807 ns, forward to segment_compare.compare[8]
+   slack hold/func/FF     0.008108 ns, port1_buffer entry[218] to port0_buffer entry[96] SI
+   slack setup/shift/SS   0.2715 ns, ring_node.held_address[2] to desc[219]
+   clocks slew/func/TT    39.721 ps (at most 60)
+   ir drop/VDD            0.23971 % (at most 0.5), at ccb_store.gen_bank[2].low_word.macro
+   ir drop/VSS            0.23114 % (at most 0.5)
+   power total            46.6 mW on the run test=workload, mode func, corner TT
+   coverage lines         99.8 %, branches 98.969 %
+   mutants all            100 %, 30 of 30; control 95 %, 19 of 20
+
+The earlier whole runs of this session (``so_engine_1`` and ``so_engine_2``)
+failed only on pending rows that the new tests, the crossing entries and the
+shift-mode constraint of ``engine_id`` had made stale. Before them, the shift
+mode missed by 3.146 ns on ``engine_id`` and 20 gate-level runs failed at
+1.8 ns, when outputs were judged before reset had reached them.
+
