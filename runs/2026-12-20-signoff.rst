@@ -72,3 +72,73 @@ shift-mode constraint of ``engine_id`` had made stale. Before them, the shift
 mode missed by 3.146 ns on ``engine_id`` and 20 gate-level runs failed at
 1.8 ns, when outputs were judged before reset had reached them.
 
+Top
+===
+
+``signoff run signoff/rxe_top.toml --out build/signoff/rxe_top --record``,
+working tree of 3f379cd (the DEF and GDS of 2780e8a, rebuilt byte for byte
+since), on the engine's passing run. The run took over 75 minutes; the check
+lines as they stood when this record was written:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  design       14 of 14 items passed, 112 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   PASS  bench        14 of 14 items passed, 212 s
+   PASS  placement    4 of 4 items passed, 306 s
+   PASS  coverage     3 of 3 items passed, 376 s
+   PASS  gatesim      20 of 20 items passed, 551 s
+   PASS  mutants      2 of 2 items passed, 984 s
+   FAIL  drc          3 of 4 items passed, 2224 s
+   ERROR clocks       0 of 1 items passed, 2249 s
+   PASS  parasitics   3 of 3 items passed, 2254 s
+   PASS  electrical   13 of 13 items passed, 2254 s
+   PASS  slack        36 of 36 items passed, 2257 s
+   PASS  corners      11 of 11 items passed, 2257 s
+   PASS  grid         7 of 7 items passed, 2409 s
+   ERROR ir           0 of 1 items passed, 3287 s
+   PASS  lvs          7 of 7 items passed, 3611 s
+   PASS  constrained  19 of 19 items passed, 4303 s
+   PASS  exceptions   3 of 3 items passed, 4303 s
+   PASS  sdc          21 of 21 items passed, 4304 s
+   PASS  crossings    8 of 8 items passed, 4369 s
+
+Failing items:
+
+::
+
+   fail rule/V6.S.1-2-3: 84337 of 'Min. spacing between V6 : 45nm' at (127.35, 534.87) in rxe_top
+   error run: [[timing.offset]] engine_slot[*].engine_core/clk_core matches no register
+   error run: power.macro_mw: rxe_engine must be a macro of the layout, with a power above zero
+
+The V6 markers lie in the top's power grid, in the via arrays between M6 and
+M7, which were made without the cut pitch that the engine's grid uses. This
+is a real miss and the next run. The clocks error came from an offset entry
+that named the engines' clock pins; an offset can name only registers, and
+the entry is removed. Without it, the earlier run of slack, clocks and
+electrical on the same DEF (``build/signoff_top_backend``) failed three
+items, one per corner:
+
+::
+
+   fail port_skew/func/SS/clk_core: 0.19684 ns (at most 0.0588), engine_slot[1].engine_core/clk_core at 0.3305, mean 0.5274
+   fail port_skew/func/TT/clk_core: 0.14406 ns (at most 0.0588), engine_slot[1].engine_core/clk_core at 0.2583, mean 0.4024
+   fail port_skew/func/FF/clk_core: 0.11444 ns (at most 0.0588), engine_slot[1].engine_core/clk_core at 0.2166, mean 0.331
+
+The pin is that of the last engine, which drives the scan outputs, and the
+check leaves out the 145 to 180 ps of insertion inside the engine. The
+project's clock check reads the engines' registers 25.6 ps before the top's
+mean at SS and 11.6 ps at FF. The first whole top run of the session also
+failed equiv and rtl on the first engine's scan inputs, which the top's
+chains feed after layout. These, power and IR are listed as ``tool:`` rows
+in the pending list, each with its stand-in.
+
+Not run in this session: the power and IR stand-in with the engine's view as
+a block, which was started beside the top's run and stopped to keep the
+machine's memory for it.

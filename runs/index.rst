@@ -100,7 +100,7 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 0
      - 3,356 cells
-     - SIGNOFF PASS, run in the README
+     - sign-off of both levels
    * - 2026-12-20 2780e8a
      - top
      - routed, extracted
@@ -111,3 +111,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 10,627 cells
      - top routing
+   * - 2026-12-20 3f379cd
+     - top
+     - routed, sign-off
+     - +111.2
+     - 0
+     - +2.7
+     - 0
+     - 84,337 (V6)
+     - 10,627 cells
+     - sign-off of both levels

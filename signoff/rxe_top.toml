@@ -80,14 +80,6 @@ scheme = "qualified"
 from = ["top_node.snapshot"]
 reason = "The core loads the snapshot in the cycle in which it takes a read and inverts the return toggle. The ring end puts it on the ring only for a repeat of that read, after the toggle has passed its synchronizer, and launches no request while such a read passes, so nothing reloads it then (Sheratan-RXE specification, sections \"Snapshot reads\" and \"Crossings\"). The ring node's assertion snapshot_quiet checks this in every simulation."
 
-# The last engine in ring order drives the scan outputs, so its clock pin
-# stands for the port register. The tree clocks that pin early by the
-# engine's own insertion (145 to 180 ps at SS in its Liberty), which puts the
-# engine's registers near the top's mean arrival.
-[[timing.offset]]
-name = ["engine_slot[*].engine_core/clk_core"]
-reason = "a hardened engine's clock pin is clocked ahead of the top's registers by the engine's own clock insertion, so that its registers, not the pin, arrive with the top's"
-
 # scan ports in functional mode, where they feed only the scan muxes, and
 # every port in shift mode: 40% of the clock's period, as at the engine
 [[timing.port]]

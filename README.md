@@ -10,57 +10,94 @@ banks of two SRAMs each) sit around a spine, and the top (`rxe_top`) holds the
 dispatch windows, the command and event merges and the register ring in the
 engines' notches.
 
-![routed engine](doc/images/rxe_engine_routed.png)
+![routed top](doc/images/rxe_top_routed.png)
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized at eight
-engines and placed on their floorplans; the engine is also routed to GDS and
-has had one whole sign-off run, which fails on the items listed in
-[signoff/pending](signoff/pending). The top is being routed. Figures below name
-the commit and run that produced them; the run records are in
-[runs/](runs/index.rst).
+The RTL is frozen at commit f994c14 (see the specification, section RTL
+freeze). Both levels are routed to GDS by make from a clean checkout.
+
+- **Engine: SIGNOFF PASS** (`signoff run signoff/rxe_engine.toml`, whole,
+  on commit c85226b, 28 checks passed, the rest not applicable).
+- **Top: not signed off.** Its whole sign-off run (`signoff run signoff/rxe_top.toml`,
+  working tree of 3f379cd) passes bench, coverage, mutants, gate-level runs,
+  crossings, slack, electrical, grid and LVS, and fails on one real miss,
+  84,337 markers of the V6 spacing rule in the top's power-grid vias, and on
+  items where the command cannot serve this design (below).
+- The project's own checks (`make checks`) pass but for the IR split, which
+  needs the top's IR figure (see below).
+
+Figures below name the run and commit that produced them; the run records are
+in [runs/](runs/index.rst), with excerpts of the sign-off reports.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | bench run workload through sign-off, CI at 628aa2c |
-| mutants caught by the bench | 85% of 30, 70% of 20 in control | 86.7%, 90% | sign-off mutants at the top, CI at 628aa2c |
-| clock at SS, engine, placed | 1.176 ns, WNS about -60 ps or better | +80.3 ps, TNS 0 | engine flow to detailed placement, CI at 2a3ac2c |
-| clock at SS, engine, routed | 1.176 ns | setup +66.8 ps SS, hold +8.1 ps FF (func) | engine sign-off, 2a3ac2c |
-| clock at SS, top, placed | 1.176 ns, WNS about -60 ps or better | +143 ps, TNS 0 (ideal clocks) | top flow to detailed placement, a589dcf |
-| S4 decision slack for the later changes | at least 100 ps | 118.9 ps at placement | engine flow, f43e784 |
-| engine utilization over the L | 47% | 47.8% placed, 49.4% routed | engine flow, 2a3ac2c |
-| channels between engines | at most 12 um | 9.72 to 10.8 um | top floorplan, a589dcf |
-| engine outline | L, notch 35% x 40%, whole row pairs | 167.40 um square, notch 58.59 x 66.96 um | engine floorplan, f43e784 |
-| engine IR drop | 0.5% | 0.24% VDD, 0.23% VSS | engine sign-off, 2a3ac2c |
-| SLVT share | at most 25% of cells | 4.7% engine, 0.2% top (synthesis) | synthesis, f43e784 |
-| cells, engine / top | estimate 24,000 / 16,000 | 15,910 / 31,274 logic cells | synthesis, f43e784 |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | bench run workload, engine sign-off, c85226b |
+| clock, engine, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF (func); shift +271.5 / +8.1 ps | engine sign-off, c85226b |
+| clock, top, routed | 1.176 ns at SS, hold at FF | setup +111.2 ps SS, hold +2.7 ps FF, both modes | top sign-off slack, on the DEF of 2780e8a, unchanged since |
+| clock, flat across both levels | 1.176 ns at SS, hold at FF | func setup +58.7 ps SS, hold +3.2 ps FF; shift setup +254.9 ps SS | `make check-flat-timing` on the routed databases of 6b2f417 |
+| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | engine sign-off, c85226b |
+| top IR drop | 2.5% | not measured: the IR check needs the power check, which stops on the ring-class engine view (pending) | top sign-off, 3f379cd |
+| engine utilization over the L | 47% | 49.35% routed (47.8% placed) | `make check-utilization`, 6b2f417 |
+| channels between engines | at most 12 um | 9.72 um, all ten | `make check-channels`, 6b2f417 |
+| SLVT share | at most 25% of cells | 3.8% engine, 4.7% top, 4.0% in all | `make check-slvt`, 6b2f417 |
+| clock skew within a level | 58.8 ps | engine 28.9 ps, top 43.5 ps (clk_core, SS) | `make check-clocks-engine`, `check-clocks-top`, 6b2f417 |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 219 ps, top 582 ps; engines' registers 25.6 ps before the top's mean | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | `make check-scan-engine`, `check-scan-top`, 6b2f417 |
+| coverage | 90% of lines and branches | top 99.86% / 99.26%, engine 99.8% / 99.0% | sign-off coverage, c85226b |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, c85226b |
+| gate-level bench | passes on the synthesized and final netlists | 20 of 20 at each level, from three random starts and all ones | sign-off gatesim, c85226b |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | bench run latency |
+| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,589 routed | synthesis and layout, 6b2f417 |
 
 Closed: specification, interface, review table, reference model, Murphi
-models (all three pass), RTL, testbench (all ten runs pass, mutants above the
-bars), constraints for
-both modes and levels, synthesis, both floorplans through placement,
-equivalence of the placed engine and the top's netlist, the engine's routing,
-GDS and views.
+models, RTL (frozen), testbench, constraints for both modes and levels,
+synthesis, scan, clock trees, routing, GDS and hand-off views of the engine,
+the top's routing and GDS, the engine's sign-off, coverage in CI, and the own
+checks of scan, flat timing, utilization, channels, SLVT share and clock
+trees.
 
-Open: the engine's sign-off failures in [signoff/pending](signoff/pending)
-(crossing entries, shift-mode slack on `engine_id`, gate
-simulation that judges outputs before reset acts, and mutants at 83.3% in that
-run, before the bench's latest tests); the top's
-clock trees, routing, GDS and sign-off; coverage in CI; the scan shift
-simulation, flat timing across the hierarchy and the IR split scripts; RTL
-freeze.
+Open, each listed in [signoff/pending](signoff/pending) with its stand-in:
+- The top's DRC: V6 spacing in the power grid's via arrays (84,337 markers).
+  The grid's M6-M7 connections need a wider cut pitch, as the engine's have;
+  this is the next run.
+- The top's power and IR checks stop on the engine's view of class RING, which
+  the top needs so that its cells fill the notch; they count only blocks as
+  macros (`tool:` rows). A run with the same view as a block
+  (`-D engine_lef=build/top/rxe_engine_block.lef --only power,ir`) stands in.
+  The IR split check (`make check-ir-split`) fails until that figure exists.
+- Equivalence and the RTL check at the top: the first engine's scan inputs
+  are fed by the top's chains after layout, and the inserted-scan list takes
+  only ports (`tool:` rows); the scan shift simulation shows those inputs.
+- Port skew at the top: the check takes the last engine's clock pin, which
+  drives the scan outputs, as the port register and leaves out the engine's
+  own insertion (`tool:` rows); the own clock check finds the engines'
+  registers within 30 ps of the top's mean.
+
+Listed weaknesses: the crossing race C2 (ring reset as the core answers) is
+tested but was never seen to fail, even without its fix; mutant survivors that
+no test can kill (engine: the first port's turn after a core reset, which the
+interface leaves free; top: a ring-settle bit that gives the same two hold
+cycles, address bit 8 against 1024, the event merge's reset behind a ready
+tied high, and a redundant return flag that needs metastability to matter);
+`flow/common/outline.tcl` reads the die's polygon in a form that only the
+layout tool returns, so the engine flow does not yet run in OpenROAD itself;
+the top's first eight stages do not stamp the layout hook, so a change to it
+alone does not rerun them.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench through sign-off, model self-test, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check (about 20 minutes) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check (24 minutes in a clean clone) |
+| `make signoff` | every level from its sources to GDS, the sign-off of each level into `build/signoff/`, then `make checks` |
+| `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make engine` | engine floorplan to detailed placement, one database and DEF per stage in `build/engine/` |
 | `make engine-final` | engine clock trees, routing, GDS and hand-off views in `build/engine/views/` |
 | `make top-place` | top floorplan to detailed placement in `build/top/` |
+| `make top-final top-gds top-pictures` | top clock trees, routing, extraction, GDS with the engines merged, and its picture |
+| `make doc-pictures` | the routed pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed engine netlists and the top's netlist with the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make model-selftest`, `make test-six-engines` | the reference model's hand-worked cases, and the out-of-range engine drop with six engines |
@@ -75,7 +112,7 @@ The project needs the installed sign-off command `signoff` (its checks are
 the sign-off; configurations in `signoff/`), a synthesis tool, a layout tool
 that takes OpenROAD's commands, a simulator and an equivalence checker, all
 named with their versions in [tools/README.rst](tools/README.rst), and
-OpenROAD, Verilator, Yosys and KLayout. `make model` needs rumur.
+OpenROAD, OpenSTA, Verilator, Yosys, KLayout and ImageMagick (`make doc-pictures`). `make model` needs rumur.
 
 ## Documents
 
