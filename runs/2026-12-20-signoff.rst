@@ -77,8 +77,7 @@ Top
 
 ``signoff run signoff/rxe_top.toml --out build/signoff/rxe_top --record``,
 working tree of 3f379cd (the DEF and GDS of 2780e8a, rebuilt byte for byte
-since), on the engine's passing run. The run took over 75 minutes; the check
-lines as they stood when this record was written:
+since), on the engine's passing run. The run took 85 minutes:
 
 ::
 
@@ -108,6 +107,12 @@ lines as they stood when this record was written:
    PASS  exceptions   3 of 3 items passed, 4303 s
    PASS  sdc          21 of 21 items passed, 4304 s
    PASS  crossings    8 of 8 items passed, 4369 s
+   PASS  routing      6 of 6 items passed, 5085 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL rxe_top (not signed off): 22 passed; failed: ir, drc, clocks; open: equiv, rtl, power; not applicable: frozen, macros, antenna, rebuilt, faults, record
 
 Failing items:
 
@@ -137,7 +142,10 @@ project's clock check reads the engines' registers 25.6 ps before the top's
 mean at SS and 11.6 ps at FF. The first whole top run of the session also
 failed equiv and rtl on the first engine's scan inputs, which the top's
 chains feed after layout. These, power and IR are listed as ``tool:`` rows
-in the pending list, each with its stand-in.
+in the pending list, each with its stand-in. The run read the pending list
+as it stood at its start, before the IR, DRC and port-skew rows were added,
+so its verdict is FAIL; equiv, rtl and power matched their rows and stand
+open.
 
 Not run in this session: the power and IR stand-in with the engine's view as
 a block, which was started beside the top's run and stopped to keep the

@@ -20,8 +20,9 @@ freeze). Both levels are routed to GDS by make from a clean checkout.
 - **Engine: SIGNOFF PASS** (`signoff run signoff/rxe_engine.toml`, whole,
   on commit c85226b, 28 checks passed, the rest not applicable).
 - **Top: not signed off.** Its whole sign-off run (`signoff run signoff/rxe_top.toml`,
-  working tree of 3f379cd) passes bench, coverage, mutants, gate-level runs,
-  crossings, slack, electrical, grid and LVS, and fails on one real miss,
+  working tree of 3f379cd, 85 minutes) ends SIGNOFF FAIL. It passes bench,
+  coverage, mutants, gate-level runs, crossings, slack, electrical, grid, LVS,
+  routing and levels, and fails on one real miss,
   84,337 markers of the V6 spacing rule in the top's power-grid vias, and on
   items where the command cannot serve this design (below).
 - The project's own checks (`make checks`) pass but for the IR split, which
