@@ -192,7 +192,9 @@ test-six-engines:
 	tail -1 $(SIX_ENGINES).out
 
 # every level from its sources to GDS, then the sign-off of each level and
-# the project's own checks; each runs even after another one fails
+# the project's own checks; each runs even after another one fails. The
+# top's power and IR run again with the engine's view as a block, which
+# those two checks need.
 SIGNOFF_LEVELS := rxe_engine rxe_top
 .PHONY: signoff
 signoff: engine-final top-gds top-pictures
@@ -200,6 +202,8 @@ signoff: engine-final top-gds top-pictures
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
+	signoff run signoff/rxe_top.toml --only power,ir -D engine_lef=$(TOP)/rxe_engine_block.lef \
+	  --out $(BUILD)/signoff/rxe_top_block_view || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -147,6 +147,16 @@ as it stood at its start, before the IR, DRC and port-skew rows were added,
 so its verdict is FAIL; equiv, rtl and power matched their rows and stand
 open.
 
-Not run in this session: the power and IR stand-in with the engine's view as
-a block, which was started beside the top's run and stopped to keep the
-machine's memory for it.
+The stand-in for power and IR ran after it, with the engine's view as a
+block (``--only power,ir -D engine_lef=build/top/rxe_engine_block.lef``,
+24 minutes), and passed:
+
+::
+
+   power total   381.3 mW on the run test=workload, mode func, corner TT
+                 (each rxe_engine counts with the 46.6 mW of its own run)
+   ir drop/VDD   1.2823 % (at most 2.5), 8.98 mV at engine_slot[1].engine_core
+   ir drop/VSS   1.2089 % (at most 2.5), 8.46 mV at engine_slot[6].engine_core
+
+With the engine's own drop the levels add to 1.52% on VDD and 1.44% on VSS,
+under the 3% of the requirements (``make check-ir-split``).

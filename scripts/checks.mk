@@ -22,7 +22,8 @@ FLAT_TOP = --top rxe_top --netlist $(CHECK_TOP)/14_final.v --netlist $(CHECK_VIE
 
 # sign-off folders whose static IR drop is split between the levels
 IR_ENGINE_REPORT ?= $(BUILD)/signoff/rxe_engine
-IR_TOP_REPORT ?= $(BUILD)/signoff/rxe_top
+# the top's drop comes from its power and IR run with the engine as a block
+IR_TOP_REPORT ?= $(BUILD)/signoff/rxe_top_block_view
 
 # clock tree limits in ps, as the specification derives them: skew within a
 # level 5% of the core period, the latest sink 25% of it in the engine and

@@ -25,8 +25,8 @@ freeze). Both levels are routed to GDS by make from a clean checkout.
   routing and levels, and fails on one real miss,
   84,337 markers of the V6 spacing rule in the top's power-grid vias, and on
   items where the command cannot serve this design (below).
-- The project's own checks (`make checks`) pass but for the IR split, which
-  needs the top's IR figure (see below).
+- The project's own checks (`make checks`) pass, each run on its own in this
+  session on the layouts of 6b2f417, which are unchanged since.
 
 Figures below name the run and commit that produced them; the run records are
 in [runs/](runs/index.rst), with excerpts of the sign-off reports.
@@ -38,7 +38,7 @@ in [runs/](runs/index.rst), with excerpts of the sign-off reports.
 | clock, top, routed | 1.176 ns at SS, hold at FF | setup +111.2 ps SS, hold +2.7 ps FF, both modes | top sign-off slack, on the DEF of 2780e8a, unchanged since |
 | clock, flat across both levels | 1.176 ns at SS, hold at FF | func setup +58.7 ps SS, hold +3.2 ps FF; shift setup +254.9 ps SS | `make check-flat-timing` on the routed databases of 6b2f417 |
 | engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | engine sign-off, c85226b |
-| top IR drop | 2.5% | not measured: the IR check needs the power check, which stops on the ring-class engine view (pending) | top sign-off, 3f379cd |
+| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS; with the engine's, 1.52% and 1.44% (power 381.3 mW, each engine at its own run's 46.6 mW) | top power and IR with the engine's view as a block, `build/signoff/rxe_top_block_view`, and `make check-ir-split`, f241d43 |
 | engine utilization over the L | 47% | 49.35% routed (47.8% placed) | `make check-utilization`, 6b2f417 |
 | channels between engines | at most 12 um | 9.72 um, all ten | `make check-channels`, 6b2f417 |
 | SLVT share | at most 25% of cells | 3.8% engine, 4.7% top, 4.0% in all | `make check-slvt`, 6b2f417 |
@@ -65,8 +65,8 @@ Open, each listed in [signoff/pending](signoff/pending) with its stand-in:
 - The top's power and IR checks stop on the engine's view of class RING, which
   the top needs so that its cells fill the notch; they count only blocks as
   macros (`tool:` rows). A run with the same view as a block
-  (`-D engine_lef=build/top/rxe_engine_block.lef --only power,ir`) stands in.
-  The IR split check (`make check-ir-split`) fails until that figure exists.
+  (`-D engine_lef=build/top/rxe_engine_block.lef --only power,ir`) stands in
+  and passes: 381.3 mW, IR 1.28% VDD and 1.21% VSS.
 - Equivalence and the RTL check at the top: the first engine's scan inputs
   are fed by the top's chains after layout, and the inserted-scan list takes
   only ports (`tool:` rows); the scan shift simulation shows those inputs.
