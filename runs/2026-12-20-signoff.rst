@@ -160,3 +160,36 @@ block (``--only power,ir -D engine_lef=build/top/rxe_engine_block.lef``,
 
 With the engine's own drop the levels add to 1.52% on VDD and 1.44% on VSS,
 under the 3% of the requirements (``make check-ir-split``).
+
+V6 spacing in the top's grid
+============================
+
+The markers lay in the via stacks from M2 to the M7 straps, which the grid
+generator had cut without a pitch, so their V6 cuts stood closer than 45 nm.
+The stacks now get a cut pitch of 0.078 um, as the engine's M6-M7 vias do.
+The top was laid out again from its power grid (the engine unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - previous grid
+     - new grid
+   * - SS setup (ps)
+     - +86.9
+     - +120.5
+   * - FF hold (ps)
+     - +3.7
+     - +2.9
+   * - router markers
+     - 0
+     - 0
+   * - cells
+     - 62,589
+     - 61,605
+   * - sign-off DRC, V6.S.1-2-3
+     - 84,337
+     - 0 (drc passes)
+
+``signoff run signoff/rxe_top.toml --only drc`` and ``--only grid`` pass on
+the new layout. The other checks have not been run on it yet.

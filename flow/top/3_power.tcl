@@ -12,10 +12,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
 
-# via spacing on V8 needs cuts 0.114 um apart, and on V6 0.078 um apart
+# via spacing on V6 needs cuts 0.078 um apart, and on V8 0.114 um apart
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # The grid generator joins only block macros, so the engine's view is a

@@ -22,9 +22,13 @@ freeze). Both levels are routed to GDS by make from a clean checkout.
 - **Top: not signed off.** Its whole sign-off run (`signoff run signoff/rxe_top.toml`,
   working tree of 3f379cd, 85 minutes) ends SIGNOFF FAIL. It passes bench,
   coverage, mutants, gate-level runs, crossings, slack, electrical, grid, LVS,
-  routing and levels, and fails on one real miss,
-  84,337 markers of the V6 spacing rule in the top's power-grid vias, and on
-  items where the command cannot serve this design (below).
+  routing and levels, and failed on one real miss, 84,337 markers of the V6
+  spacing rule in the top's power-grid vias, and on items where the command
+  cannot serve this design (below). The grid's M2-M7 via stacks now have the
+  cut pitch that the rule needs; on the relaid top (SS setup +120.5 ps, FF hold
+  +2.9 ps, 0 router markers in the flow) the DRC and grid checks pass, and the
+  other figures in the table are still those of the whole run on the previous
+  grid.
 - The project's own checks (`make checks`) pass, each run on its own in this
   session on the layouts of 6b2f417, which are unchanged since.
 
@@ -59,9 +63,8 @@ checks of scan, flat timing, utilization, channels, SLVT share and clock
 trees.
 
 Open, each listed in [signoff/pending](signoff/pending) with its stand-in:
-- The top's DRC: V6 spacing in the power grid's via arrays (84,337 markers).
-  The grid's M6-M7 connections need a wider cut pitch, as the engine's have;
-  this is the next run.
+- A whole sign-off run of the top on the new grid, which has had only the
+  DRC and grid checks.
 - The top's power and IR checks stop on the engine's view of class RING, which
   the top needs so that its cells fill the notch; they count only blocks as
   macros (`tool:` rows). A run with the same view as a block
