@@ -691,6 +691,16 @@ engine measures 167.40 × 167.40 um (310 row pairs) with a notch of 58.59 ×
 66.96 um (124 row pairs), and 47.8% utilization over the L (commit
 f43e784, engine flow through detailed placement).
 
+Outline bounds
+--------------
+
+The limits hold both outlines as goals on the die area. The engine's bounding
+box may take at most 28,500 um2, which is its L at 47% utilization of the
+placed engine. The top may take at most 270,400 um2, which is eight such
+engines in four rows with 12 um channels and the 10 um margin. The engine
+measures 167.40 × 167.40 um (28,023 um2) and the top 364.932 × 719.820 um
+(262,686 um2), both as laid out at commit f3bedd0.
+
 Die
 ---
 
