@@ -57,5 +57,8 @@ for index in unused:
     if layout.is_valid_cell_index(index):
         layout.prune_cell(index, -1)
 
-layout.write(arguments.out)
+# no timestamps, so that the same database streams to the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print(f"{arguments.out}: top cell {top.name}, {len(placed)} cells, black boxes: {' '.join(black_boxes)}")
