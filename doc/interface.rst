@@ -12,6 +12,13 @@ also written as packed types in ``rtl/rxe_pkg.sv``. Sequence arithmetic is
 modulo 2^32 throughout, and ``a < b`` on sequence numbers means that
 ``a - b`` is negative as a signed 32-bit number.
 
+The engine is delivered in three revisions. The base is the design as
+released. Revision eco1 adds the challenge ACK of RFC 5961, and revision eco2
+adds the timestamp rule of RFC 7323 to eco1. Everything in this document holds
+for all three revisions unless a passage names the revisions it belongs to.
+The revisions differ only inside the engine's core side, so the top, the
+ports, the ring and the formats are the same in all three.
+
 Top ports
 =========
 
@@ -406,6 +413,51 @@ These rules hold for SYN-RECEIVED and states 4 to 10.
     payload or FIN, else UPDATE. ``fin`` is set when rule 12 took the FIN.
 14. Event: ESTABLISHED from rule 7 if any, else STATE when the state changed.
 
+Synchronized states in eco1 and eco2
+------------------------------------
+
+Revision eco1 changes the RST and SYN rules of the synchronized states as
+RFC 5961, sections 3 and 4, asks. Revision eco2 keeps these changes and puts
+a timestamp rule (RFC 7323, section 3.2) ahead of all the rules. In these
+revisions the rules of the synchronized states apply in this order:
+
+- Rule T, eco2 only. While TS_REQUIRED is set, a segment with RST clear on a
+  CCB with ``ts_ok`` set and without a timestamp option (``ts_present``
+  clear, section "Option parsing") is dropped. The command is DROP and the CCB
+  is unchanged. TS_DROP_COUNT grows by one unless it is 255, and the drop that
+  brings it to 255 sends the event TS_MISSING. The rule comes before
+  acceptability and before rule S, so a SYN without a timestamp on such a
+  connection is dropped and counted, is not challenged, and spends no budget.
+- Rules 1 and 2, acceptability and PAWS, as in the base.
+- Rule S, eco1 and eco2. A SYN with RST clear is challenged, whatever its
+  sequence number and whether or not it is acceptable or fails PAWS.
+- Rule 3 as in the base. A segment that is not acceptable, or fails PAWS, is
+  dropped, with the command DROP when RST is set and ACK otherwise. No SYN
+  without RST reaches this rule.
+- Rule 4, RST. When SEG.SEQ = RCV.NXT the state becomes CLOSED, the command
+  is DROP and the event PEER_RESET, as in the base. Otherwise the RST is
+  challenged. It lies in the window, since rule 3 dropped it otherwise.
+- Rule 5 is not applied. A SYN without RST was challenged by rule S, and a SYN
+  with RST is an RST to rules 3 and 4.
+- Rules 6 to 14 as in the base.
+
+A challenged segment leaves its CCB unchanged. When CHALLENGE_BUDGET is above
+0, the command is CHALLENGE and the budget falls by one. When the budget was 1,
+so that this challenge takes its last unit, the event CHALLENGE_LIMIT is sent
+with the command. When the budget is 0, the command is DROP and no event is
+sent. SEG_COUNT counts every segment as before, and DROP_COUNT counts every
+DROP command, those of rule T and of an empty budget included.
+
+The rules see the registers as they are when the segment is decided. Section
+"Challenge budget and timestamp registers" gives the outcome when a register
+write meets a segment. The next segment of the same connection sees the CCB
+that a challenged or dropped segment left, which is the CCB that segment
+found, so a challenged RST never leaves a closed connection behind it, however
+closely the next segment follows.
+
+RST and SYN handling in SYN-SENT, the punt rule and field updates are the same
+in all three revisions.
+
 Engine registers and field updates
 ----------------------------------
 
@@ -442,8 +494,8 @@ Commands
      - meaning
    * - ``opcode``
      - [2:0]
-     - 1 DELIVER, 2 ACK, 3 UPDATE, 4 RST, 6 DROP; 5 is reserved for the
-       challenge ACK, 0 and 7 are never sent
+     - 1 DELIVER, 2 ACK, 3 UPDATE, 4 RST, 5 CHALLENGE (eco1 and eco2, never
+       sent by the base), 6 DROP; 0 and 7 are never sent
    * - ``engine``
      - [5:3]
      - engine index, the engine's own ``engine_id``
@@ -490,6 +542,12 @@ ACKs. RST asks for ``<SEQ=peer_ack><ACK=ack_no><CTL=RST,ACK>``, and every RST
 command has ``ack_no`` = SEG.SEQ + SEG.LEN of the segment that caused it. DROP only frees
 the buffer. A RST command has ``window``, ``tsecr``, ``peer_wnd`` and the
 flags at 0. A DROP has every field after ``tag`` at 0.
+
+CHALLENGE, in eco1 and eco2, asks for a challenge ACK
+``<SEQ=peer_ack><ACK=ack_no><CTL=ACK>`` now, and frees the buffer once it is
+sent. Its CCB is unchanged, so ``peer_ack`` is SND.NXT and ``ack_no`` is
+RCV.NXT. ``window``, ``tsecr``, ``ts_valid`` and ``peer_wnd`` are filled as in
+an ACK command, and ``fin``, ``psh`` and ``peer_update`` are 0.
 
 Events
 ======
@@ -550,12 +608,19 @@ Events
      - a descriptor named an engine not below ``NUM_ENGINES`` and was dropped;
        ``engine`` and ``slot`` are the descriptor's, ``info[0]`` is the port,
        and ``state`` is 0
-   * - 8, 9
-     - reserved
-     - for the two later changes
+   * - 8
+     - CHALLENGE_LIMIT
+     - eco1 and eco2: a challenge took the last unit of CHALLENGE_BUDGET. It
+       is sent with that segment's CHALLENGE command. ``state`` is the
+       unchanged state, and ``info`` is 0
+   * - 9
+     - TS_MISSING
+     - eco2: a drop by the timestamp rule brought TS_DROP_COUNT to 255. It is
+       sent with that segment's DROP command. ``state`` is the unchanged
+       state, and ``info`` is 0
    * - 0, 7, 10 to 15
      - never sent
-     -
+     - codes 8 and 9 are never sent by the base, and 9 is never sent by eco1
 
 Dispatch and merge
 ==================
@@ -728,15 +793,32 @@ Registers
      - RO, core side
      - DROP commands sent, wrapping
    * - engine
-     - 0x00020 to 0x0002F
-     - reserved
-     - 
-     - for the challenge ACK budget
+     - 0x00020
+     - CHALLENGE_BUDGET
+     - RW, core side
+     - eco1 and eco2: bits [7:0] the challenges left; reserved in the base
    * - engine
-     - 0x00030 to 0x0003F
+     - 0x00021 to 0x0002F
      - reserved
-     - 
-     - for the timestamp rule and its counter
+     -
+     -
+   * - engine
+     - 0x00030
+     - TS_CONTROL
+     - RW, core side
+     - eco2: bit 0 TS_REQUIRED, which turns on the timestamp rule; reserved
+       in the base and eco1
+   * - engine
+     - 0x00031
+     - TS_DROP_COUNT
+     - RW, core side
+     - eco2: bits [7:0] segments dropped by the timestamp rule, held at 255;
+       a write clears it; reserved in the base and eco1
+   * - engine
+     - 0x00032 to 0x0003F
+     - reserved
+     -
+     -
    * - top
      - 0x00010
      - BAD_ENGINE_COUNT0
@@ -753,6 +835,79 @@ There, writes to read-only and reserved registers are ignored and reads of
 reserved registers return 0, both answered done, so later registers need no
 change to the ring node. Any other address, and a write to STATUS or ID, is
 answered error.
+
+Challenge budget and timestamp registers
+----------------------------------------
+
+These registers exist in the revisions named in the table above. In a
+revision without them their addresses are reserved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - register
+     - value after a core reset
+     - read
+     - write
+   * - CHALLENGE_BUDGET
+     - 255
+     - bits [7:0] the budget, bits [31:8] 0
+     - bits [7:0] of the data word become the budget, and bits [31:8] are
+       ignored
+   * - TS_CONTROL
+     - 0
+     - bit 0 TS_REQUIRED, bits [31:1] 0
+     - bit 0 of the data word becomes TS_REQUIRED, and bits [31:1] are
+       ignored
+   * - TS_DROP_COUNT
+     - 0
+     - bits [7:0] the count, bits [31:8] 0
+     - the count becomes 0, whatever the data word holds
+
+Firmware refills the budget by writing it, typically at a fixed interval. The
+budget only falls by challenges and the count only grows by drops of the
+timestamp rule, as section "Synchronized states in eco1 and eco2" gives.
+Neither wraps: a budget of 0 sends no challenge, and a count of 255 stays at
+255 until it is written.
+
+A segment is decided in one core cycle, and it sees each of these registers as
+it was at the start of that cycle. A write is carried out in one core cycle
+some time after the ring node answered it done. A write carried out before the
+segment's decision cycle is seen by the segment. A write carried out in its
+decision cycle or later is not seen, and the written value then stands: the
+segment's challenge or drop does not take a unit from a budget written in the
+meantime, and does not count into a count cleared in the meantime. The outcome
+is therefore always that of the write and the segment carried out one after
+the other, in either order. For a write of W to CHALLENGE_BUDGET that meets a
+challenged segment while the budget is B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 24 24
+
+   * - order
+     - command
+     - CHALLENGE_LIMIT
+     - budget afterwards
+   * - write first
+     - CHALLENGE if W > 0, else DROP
+     - when W = 1
+     - W - 1 if W > 0, else 0
+   * - segment first
+     - CHALLENGE if B > 0, else DROP
+     - when B = 1
+     - W
+
+A drop by the timestamp rule that meets a write of TS_DROP_COUNT leaves the
+count at 1 when the write comes first. When the drop comes first it leaves
+the count at 0, and it sends TS_MISSING if the count was 254. A write of
+TS_CONTROL takes effect for the segments decided after it. Which order a write
+takes against a segment in flight is free. A segment whose descriptor is
+offered after a read of the register has returned the written value comes
+after the write, and a segment whose command was at ``cmd0`` or ``cmd1``
+before the write's header was sent comes before it. Field updates, punted
+segments and segments in SYN-SENT neither use nor change these registers.
 
 Resets
 ======
@@ -787,7 +942,8 @@ registers are read-only, so this changes nothing.
        ``cmd0_valid``, ``cmd1_valid`` and ``evt_valid`` are low, until the
        reset ends. Every CCB is then scrubbed to zero (CLOSED) in 256 cycles,
        while descriptors are buffered but not admitted. Core-side registers
-       and counters return to 0. The ring keeps running: requests to a core
+       and counters return to 0, except CHALLENGE_BUDGET in eco1 and eco2,
+       which returns to 255. The ring keeps running: requests to a core
        side answer retry and STATUS bit 0 reads 0 until the scrub ends. A
        request that was answered done and not yet carried out is lost.
    * - ring alone
@@ -796,6 +952,14 @@ registers are read-only, so this changes nothing.
        ignored until the reset ends. A request that has not yet reached the
        core is dropped. The core side keeps processing segments, and its
        CCBs and registers keep their values.
+
+In eco1 and eco2 a refill of CHALLENGE_BUDGET sent during a core reset or the
+scrub after it is answered retry and has no effect, and one answered done but
+not yet carried out when the reset comes is lost. The budget is therefore 255
+once the scrub ends, and the first write that the engine takes after that
+sets it. In eco2 the same holds for TS_CONTROL and TS_DROP_COUNT, which are 0
+after the scrub. A ring reset alone leaves the three registers as they are,
+and a write that it drops has no effect.
 
 A reset reaches the port registers through the two-stage synchronizer of
 its domain, so the ports follow the table above from the third rising edge of

@@ -896,6 +896,113 @@ The ring node already passes all core-side addresses from 0x10 to 0x3F to the
 core side, and the top's merges pass command and event words without decoding
 them. With these, neither change touches the frozen top or the ring side.
 
+Revisions
+---------
+
+The base stays as released. Its RTL, constraints and scripts are not edited,
+and make rebuilds its database from them as before. Each revision is a patch
+of the engine's RTL that make applies to a copy of it, eco1's patch alone for
+eco1 and eco2's on top of it for eco2, and the ECO script takes the changed
+logic onto the routed base engine. The behaviour of each revision at the
+ports and registers is given in the Sheratan-RXE interface, sections
+"Synchronized states in eco1 and eco2" and "Challenge budget and timestamp
+registers".
+
+Both changes keep every existing register with its name, module and width.
+Their new flops run on the ungated core clock, or on the clock of the updated
+CCB register where they are written only with it, so they need no new clock
+gate. The registers are read through the existing register read mux of the
+engine.
+
+Challenge ACK (eco1)
+--------------------
+
+The RST rule of S4 splits on the compare bit SEG.SEQ = RCV.NXT, which S3
+already registers for the window update. An acceptable RST at RCV.NXT closes
+the connection as in the base, and any other acceptable RST is challenged. A
+SYN without RST is challenged whatever the acceptability and PAWS bits say,
+which follows RFC 5961, section 4.2 ("irrespective of the sequence number")
+and puts a flood of out-of-window SYNs under the budget as well. The base's
+SYN close and its RST command are gone from the synchronized states. A
+challenged segment writes the CCB it found into the updated CCB register
+unchanged, as a rejected segment does.
+
+The budget is an 8-bit register in the engine's register block. S4 takes two
+signals from it, budget above 0 and budget equal to 1, each decoded straight
+from its flops. A challenge with a budget above 0 leaves CHALLENGE in the
+decision register, together with the event CHALLENGE_LIMIT when the budget
+was 1, and one with a budget of 0 leaves DROP. The budget is decremented in
+the cycle after S4 (S5) from the decision register's opcode, so no decrement
+hangs on the S4 path. The next operation's S4 comes at least 4 cycles later
+and sees the decremented budget.
+
+A ring write sets the budget in the cycle in which the engine takes it. A
+write in the S5 cycle of a challenge wins over the decrement. A write in the S4
+cycle lands after the decision has sampled the old budget, and a flop that
+records the write for one cycle holds the decrement off, so the written value
+stands there too. Every outcome is then that of the write and the challenge
+in one order or the other, which is the rule that the interface gives.
+
+S5 builds CHALLENGE from the updated CCB register like an ACK, with SND.NXT in
+place of SND.UNA in ``peer_ack``. The command and its event leave in S6 with
+the credits spent at admission, as every command does.
+
+A core reset sets the budget to 255, so that challenges are answered before
+firmware first writes it, and clears the write flop. Writes during a core
+reset and the scrub after it are answered retry by the ring node's existing
+rules, and one that is pending when the reset comes is dropped, so a refill
+never lands during the reset. A ring reset alone leaves the budget, and a
+write that it drops has no effect.
+
+The change sits on the forwarding loop, and a challenged RST forwards the CCB
+it found. The next segment of the connection, admitted 4 cycles after the
+RST, takes that CCB through the forwarding mux and never sees the CLOSED
+state, and it sees the budget after the RST's decrement. An RST at RCV.NXT
+forwards CLOSED as in the base.
+
+Timestamp rule (eco2)
+---------------------
+
+The timestamp rule is the first test of the synchronized states in S4, ahead
+of the SYN challenge and the acceptability outcome. Its inputs are TS_REQUIRED
+from its flop, RST from the descriptor register, ``ts_ok`` through the
+forwarding mux and ``ts_present`` from the option parser's result register,
+all of them settled early in the cycle. A drop holds every CCB field, as a
+rejected segment does, so a segment 4 cycles behind it forwards the unchanged
+CCB.
+
+TS_REQUIRED is a flop on the ungated core clock that S4 reads directly, so a
+write takes effect for the segments decided after the cycle in which the
+engine takes it. A one-bit register beside the decision register marks a
+drop by the rule. In S5 it increments the 8-bit TS_DROP_COUNT, which holds at
+255. S4 decodes a count of 254 from the counter's flops and sends TS_MISSING
+with the drop that reaches 255, which tells firmware that counts are being
+lost. An event on every drop could instead fill the event stream under a
+flood that the rule is meant to absorb. A write clears the count, and a flop
+that records the write for one cycle holds off the increment of a drop decided
+before it, in the same way as for the budget.
+
+A core reset clears TS_REQUIRED, the count and the write flop. Writes during
+the reset and the scrub are answered retry. A ring reset alone leaves both
+registers.
+
+Timing and cells
+----------------
+
+The S4 path from the compare register to the updated CCB register gains at
+most one gate level in each revision. In eco1 the only new input from the
+compare register is SEG.SEQ = RCV.NXT into the RST decision, and the SYN rule
+depends on the descriptor register alone. The budget's two signals take two
+gate levels from flops, far less than the compare bits' path through the
+decision. In eco2 the drop condition is also ready early in the cycle and
+gates the CCB fields' selects. One level is about 20 ps at SS (an estimate),
+well inside the 100 ps kept for the changes.
+
+Each revision adds an 8-bit register with a decrementer or incrementer, its
+write and read paths, one write flop, a few gates in S4 and, in eco1, the
+choice of SND.NXT in ``peer_ack``. The estimate is about 150 cells per
+revision, which is half of the 300 cells allowed.
+
 Verification
 ============
 
