@@ -436,7 +436,10 @@ revisions the rules of the synchronized states apply in this order:
   without RST reaches this rule.
 - Rule 4, RST. When SEG.SEQ = RCV.NXT the state becomes CLOSED, the command
   is DROP and the event PEER_RESET, as in the base. Otherwise the RST is
-  challenged. It lies in the window, since rule 3 dropped it otherwise.
+  challenged when SEG.SEQ lies in the window (d < RCV.WND, with d as in rule
+  1), and dropped with the command DROP when it does not, as RFC 5961,
+  section 3.2 asks. Such an RST passed rule 3 only because SEG.LEN is above 0
+  and the segment ends inside the window.
 - Rule 5 is not applied. A SYN without RST was challenged by rule S, and a SYN
   with RST is an RST to rules 3 and 4.
 - Rules 6 to 14 as in the base.
@@ -543,11 +546,11 @@ command has ``ack_no`` = SEG.SEQ + SEG.LEN of the segment that caused it. DROP o
 the buffer. A RST command has ``window``, ``tsecr``, ``peer_wnd`` and the
 flags at 0. A DROP has every field after ``tag`` at 0.
 
-CHALLENGE, in eco1 and eco2, asks for a challenge ACK
-``<SEQ=peer_ack><ACK=ack_no><CTL=ACK>`` now, and frees the buffer once it is
-sent. Its CCB is unchanged, so ``peer_ack`` is SND.NXT and ``ack_no`` is
-RCV.NXT. ``window``, ``tsecr``, ``ts_valid`` and ``peer_wnd`` are filled as in
-an ACK command, and ``fin``, ``psh`` and ``peer_update`` are 0.
+CHALLENGE, in eco1 and eco2, asks for a challenge ACK now. The transmit side
+sends it as ``<SEQ=SND.NXT><ACK=ack_no><CTL=ACK>`` with its own SND.NXT, as it
+does for ACK. Its fields are filled as in an ACK command, and since the CCB is
+unchanged, ``ack_no`` is RCV.NXT and ``peer_ack`` is SND.UNA. ``fin``, ``psh``
+and ``peer_update`` are 0. Only the opcode tells a challenge from an ACK.
 
 Events
 ======

@@ -917,10 +917,11 @@ engine.
 Challenge ACK (eco1)
 --------------------
 
-The RST rule of S4 splits on the compare bit SEG.SEQ = RCV.NXT, which S3
-already registers for the window update. An acceptable RST at RCV.NXT closes
-the connection as in the base, and any other acceptable RST is challenged. A
-SYN without RST is challenged whatever the acceptability and PAWS bits say,
+The RST rule of S4 splits on two compare bits that S3 already registers,
+SEG.SEQ = RCV.NXT and SEG.SEQ in the window. An acceptable RST at RCV.NXT
+closes the connection as in the base, any other RST whose SEG.SEQ lies in the
+window is challenged, and the rest are dropped. A SYN without RST is
+challenged whatever the acceptability and PAWS bits say,
 which follows RFC 5961, section 4.2 ("irrespective of the sequence number")
 and puts a flood of out-of-window SYNs under the budget as well. The base's
 SYN close and its RST command are gone from the synchronized states. A
@@ -943,9 +944,12 @@ records the write for one cycle holds the decrement off, so the written value
 stands there too. Every outcome is then that of the write and the challenge
 in one order or the other, which is the rule that the interface gives.
 
-S5 builds CHALLENGE from the updated CCB register like an ACK, with SND.NXT in
-place of SND.UNA in ``peer_ack``. The command and its event leave in S6 with
-the credits spent at admission, as every command does.
+S5 builds CHALLENGE as it builds an ACK, and the transmit side puts its own
+SND.NXT into the challenge ACK as it does for every ACK. Carrying the CCB's
+SND.NXT in ``peer_ack`` instead was tried and took about 60 more cells in
+synthesis, a fifth of the 300 allowed, for a value that the transmit side
+holds itself. The command and its event leave in S6 with the credits spent at
+admission, as every command does.
 
 A core reset sets the budget to 255, so that challenges are answered before
 firmware first writes it, and clears the write flop. Writes during a core
@@ -990,9 +994,10 @@ Timing and cells
 ----------------
 
 The S4 path from the compare register to the updated CCB register gains at
-most one gate level in each revision. In eco1 the only new input from the
-compare register is SEG.SEQ = RCV.NXT into the RST decision, and the SYN rule
-depends on the descriptor register alone. The budget's two signals take two
+most one gate level in each revision. In eco1 the new inputs from the compare
+register are SEG.SEQ = RCV.NXT and SEG.SEQ in the window, which reach the RST
+decision without passing the acceptability logic, and the SYN rule depends on
+the descriptor register alone. The budget's two signals take two
 gate levels from flops, far less than the compare bits' path through the
 decision. In eco2 the drop condition is also ready early in the cycle and
 gates the CCB fields' selects. One level is about 20 ps at SS (an estimate),
