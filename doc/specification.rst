@@ -932,7 +932,9 @@ The budget is an 8-bit register in the engine's register block. S4 takes two
 signals from it, budget above 0 and budget equal to 1, each decoded straight
 from its flops. A challenge with a budget above 0 leaves CHALLENGE in the
 decision register, together with the event CHALLENGE_LIMIT when the budget
-was 1, and one with a budget of 0 leaves DROP. The budget is decremented in
+was 1, and one with a budget of 0 leaves DROP. The event marks the budget
+running out rather than each suppressed challenge, so a flood of RSTs or SYNs
+sends one event for each refill and not one for each segment. The budget is decremented in
 the cycle after S4 (S5) from the decision register's opcode, so no decrement
 hangs on the S4 path. The next operation's S4 comes at least 4 cycles later
 and sees the decremented budget.
@@ -971,20 +973,31 @@ The timestamp rule is the first test of the synchronized states in S4, ahead
 of the SYN challenge and the acceptability outcome. Its inputs are TS_REQUIRED
 from its flop, RST from the descriptor register, ``ts_ok`` through the
 forwarding mux and ``ts_present`` from the option parser's result register,
-all of them settled early in the cycle. A drop holds every CCB field, as a
-rejected segment does, so a segment 4 cycles behind it forwards the unchanged
-CCB.
+all of them settled early in the cycle.
+
+A drop does not hold the CCB fields in S4. Gating them would change the select
+of nearly every bit of the updated CCB register, some 150 bits, and each of
+them would cost the ECO a cell. The drop holds only the state field, for the
+event, and turns the decision into DROP. The other fields of the updated CCB
+register are left to the rules that follow, and a one-bit register beside the
+decision register (``timestamp_drop``) holds off their use instead. It keeps
+the write enable of the banks low in S6, so the bank sees a read in place of
+the write-back, and it clears the forwarding select of the next operation, so
+that an operation admitted 4 cycles later reads the bank. The bank still
+holds the CCB that the dropped segment found, because any write-back before
+it has landed by then. Note that the updated CCB register of a dropped
+segment therefore holds fields that are never written.
 
 TS_REQUIRED is a flop on the ungated core clock that S4 reads directly, so a
 write takes effect for the segments decided after the cycle in which the
-engine takes it. A one-bit register beside the decision register marks a
-drop by the rule. In S5 it increments the 8-bit TS_DROP_COUNT, which holds at
-255. S4 decodes a count of 254 from the counter's flops and sends TS_MISSING
-with the drop that reaches 255, which tells firmware that counts are being
-lost. An event on every drop could instead fill the event stream under a
-flood that the rule is meant to absorb. A write clears the count, and a flop
-that records the write for one cycle holds off the increment of a drop decided
-before it, in the same way as for the budget.
+engine takes it. In S5 the register ``timestamp_drop`` increments the 8-bit
+TS_DROP_COUNT, which holds at 255. S4 decodes a count of 254 from the
+counter's flops and sends TS_MISSING with the drop that reaches 255, which
+tells firmware that counts are being lost. An event on every drop could
+instead fill the event stream under a flood that the rule is meant to absorb.
+A write clears the count, and a flop that records the write for one cycle
+holds off the increment of a drop decided before it, in the same way as for
+the budget.
 
 A core reset clears TS_REQUIRED, the count and the write flop. Writes during
 the reset and the scrub are answered retry. A ring reset alone leaves both
@@ -993,20 +1006,96 @@ registers.
 Timing and cells
 ----------------
 
-The S4 path from the compare register to the updated CCB register gains at
-most one gate level in each revision. In eco1 the new inputs from the compare
-register are SEG.SEQ = RCV.NXT and SEG.SEQ in the window, which reach the RST
-decision without passing the acceptability logic, and the SYN rule depends on
-the descriptor register alone. The budget's two signals take two
-gate levels from flops, far less than the compare bits' path through the
-decision. In eco2 the drop condition is also ready early in the cycle and
-gates the CCB fields' selects. One level is about 20 ps at SS (an estimate),
-well inside the 100 ps kept for the changes.
+The changes reach only the state field of the updated CCB register and the
+opcode, event and new bits beside the decision register. Each of these paths
+gains at most one gate level from the compare register. In eco1 the new
+inputs from the compare register are SEG.SEQ = RCV.NXT and SEG.SEQ in the
+window, which reach the RST decision without passing the acceptability logic,
+and the SYN rule depends on the descriptor register alone. The budget's two
+signals take two gate levels from flops. In eco2 the drop condition is ready
+early in the cycle and selects the state field in the last level. The new
+paths into the bank write enable and the forwarding select start at
+``timestamp_drop`` and take two gates. The 100 ps kept for the changes covers
+several levels of about 20 ps at SS.
 
-Each revision adds an 8-bit register with a decrementer or incrementer, its
-write and read paths, one write flop, a few gates in S4 and, in eco1, the
-choice of SND.NXT in ``peer_ack``. The estimate is about 150 cells per
-revision, which is half of the 300 cells allowed.
+Static timing of the synthesized netlists without wires or clock tree, at SS,
+gives these worst slacks into the endpoints that the changes reach. The
+figures are estimates, and the ECO runs give the routed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - endpoints
+     - base
+     - eco1
+     - eco2
+   * - state field of the updated CCB register
+     - 581 ps
+     - 557 ps
+     - 624 ps
+   * - the same from the compare register only
+     - 804 ps
+     - 677 ps
+     - 804 ps
+   * - opcode, event and ``notify`` bits of the decision register
+     - 430 ps
+     - 480 ps
+     - 504 ps
+   * - the same from the compare register only
+     - 661 ps
+     - 691 ps
+     - 692 ps
+
+The eco1 figure into the state field runs from the punt bit of the compare
+register, which that netlist drives through one inverter with 34 loads. The
+routed figure depends on which nets of the routed engine the ECO takes these
+loads from, and where a load is added to such a net, the ECO must buffer it.
+
+Synthesis of each revision with the engine's script gives the counts below.
+The totals also move with the resynthesis of logic that the change does not
+touch, which the ECO leaves as routed. The ECO copies only the fan-in of the
+registers and macro pins whose function changed, back to nets that the start
+netlist already has. That fan-in was found by comparing the nets of the two
+netlists in random simulation, which can miss a rarely reached condition, so
+those counts are estimates as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - base
+     - eco1
+     - eco2
+   * - cells of the synthesized engine
+     - 15,947
+     - 15,890
+     - 16,026
+   * - registers
+     - 4,041
+     - 4,050
+     - 4,061
+   * - new registers against the previous revision
+     -
+     - 9
+     - 11
+   * - logic cells in the changed fan-in against the previous revision
+     -
+     - 103
+     - 82
+   * - cell area in um2
+     - 2,494.1
+     - 2,492.4
+     - 2,506.0
+
+The changed fan-in of eco1 covers the budget, its read path, the state field
+and seven decision bits. That of eco2 covers the counter, the control bit,
+the read path, ``timestamp_drop``, the forwarding select, the eight bank
+write enables and three decision bits. The state field and the event bits
+that eco2 also selects were not reached by the random simulation and add
+about ten cells. Each revision thus adds about 100 to 120 cells, well under
+the 300 allowed.
 
 Verification
 ============
