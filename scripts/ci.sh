@@ -56,8 +56,11 @@ wait
 for group in function flow mutants; do
   cat "$results/$group.log"
 done
+# a group that stopped short leaves steps uncounted, which fails the run
+expected=12
 passed=$(cat "$results/passed" 2>/dev/null | wc -l)
 failed=$(cat "$results/failed" 2>/dev/null | wc -l)
 [ "$failed" -gt 0 ] && echo "failed steps: $(tr '\n' ' ' < "$results/failed")"
+[ $((passed + failed)) -ne "$expected" ] && echo "ran $((passed + failed)) of $expected steps"
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
