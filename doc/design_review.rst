@@ -159,3 +159,83 @@ the Sheratan-RXE specification and the Sheratan-RXE interface.
      - 8 engines are kept, because only 8 reach 1,190 Mseg/s in the dispatch
        model.
      - dispatch model, throughput figure of bench run workload
+
+Revisions eco1 and eco2
+=======================
+
+The two later changes were reviewed in the same way, from the requirements,
+the specification, the interface and the RTL of each revision. Cases were
+worked cycle by cycle through the forwarding loop, the budget and the drop
+count at their limits, both resets and register writes that meet a segment,
+and then run in a directed simulation of the engine of each revision. No
+fault was found in the decision, forwarding, budget or counter logic. The
+faults below concern how the change is delivered and what the documents say.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - fault
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 18
+     - The revisions were written as edits of the frozen RTL. Landed as
+       they were, make would build the base from the eco2 RTL, and the base
+       database would no longer be the one released.
+     - medium
+     - The RTL stays as released. Each revision is a patch in ``eco/``, eco1
+       alone and eco2 on top of it, which make applies to a copy.
+     - the base's routed database rebuilt byte for byte after the revisions
+       were added, and the rtl check of each revision against its patched
+       copy
+   * - 19
+     - Synthesis of eco1 gave 127 ps less slack from the compare register into
+       the state field than the base (804 to 677 ps), more than the 100 ps kept
+       for the changes, because that netlist drives the punt bit through one
+       inverter with 34 loads. The RTL makes the path no deeper.
+     - medium
+     - The ECO keeps the base's routed drivers of the compare bits and adds
+       only the changed decision terms, so the resynthesized structure never
+       reaches the routed engine. The routed slack of the S4 decision paths
+       is reported for the base and each revision.
+     - ``make check-eco-room`` on the base, and the timing of each
+       revision's sign-off with its S4 slack beside the base's
+   * - 20
+     - The set of registers whose logic changes was estimated by random
+       simulation, which missed the eco2 state field and event bits. An ECO
+       built from that set alone would send a STATE event for a timestamp
+       drop of a segment that acknowledges our FIN in FIN-WAIT-1.
+     - low
+     - The estimate only sizes the change. Each ECO netlist is proved equal to
+       its revision's resynthesized RTL and checked against its RTL.
+     - equivalence and rtl checks of each revision's sign-off
+   * - 21
+     - The cell figures were counted against the previous revision, while the
+       specification applied both ECOs to the routed base, so eco2 would
+       carry about 215 cells of both changes.
+     - low
+     - eco2 starts from the routed eco1 database, and each ECO counts the
+       cells it adds and moves against its own start.
+     - the frozen check's figures and the cells goal of each revision's
+       sign-off
+   * - 22
+     - A refill whose trailer reaches the engine's node one ring cycle after
+       the core reset begins is answered done and then lost, where the
+       documents said that a refill during a core reset is answered retry.
+     - low
+     - The interface and the specification say that a request passing the
+       node within three ring cycles after a core reset begins can be
+       answered done and is then lost, as any request answered done and not
+       yet carried out.
+     - bench run of each revision with a refill at each of the first ring
+       cycles of a core reset
+   * - 23
+     - Event SYN_RESET can no longer be sent in eco1 and eco2, but the events
+       table did not say so, so a coverage model built from it kept a bin
+       that cannot be reached.
+     - low
+     - The events table lists code 3 among the codes that eco1 and eco2 never
+       send.
+     - event coverage of the bench runs of eco1 and eco2

@@ -623,7 +623,8 @@ Events
        state, and ``info`` is 0
    * - 0, 7, 10 to 15
      - never sent
-     - codes 8 and 9 are never sent by the base, and 9 is never sent by eco1
+     - codes 8 and 9 are never sent by the base, 9 is never sent by eco1,
+       and 3 (SYN_RESET) is never sent by eco1 and eco2
 
 Dispatch and merge
 ==================
@@ -958,7 +959,10 @@ registers are read-only, so this changes nothing.
 
 In eco1 and eco2 a refill of CHALLENGE_BUDGET sent during a core reset or the
 scrub after it is answered retry and has no effect, and one answered done but
-not yet carried out when the reset comes is lost. The budget is therefore 255
+not yet carried out when the reset comes is lost. The node sees a core reset
+through its synchronizer on the ring clock, so a request whose trailer passes
+the node within three ring cycles after the reset input falls can still be
+answered done, and it is then lost in the same way. The budget is therefore 255
 once the scrub ends, and the first write that the engine takes after that
 sets it. In eco2 the same holds for TS_CONTROL and TS_DROP_COUNT, which are 0
 after the scrub. A ring reset alone leaves the three registers as they are,

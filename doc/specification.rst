@@ -902,8 +902,9 @@ Revisions
 The base stays as released. Its RTL, constraints and scripts are not edited,
 and make rebuilds its database from them as before. Each revision is a patch
 of the engine's RTL that make applies to a copy of it, eco1's patch alone for
-eco1 and eco2's on top of it for eco2, and the ECO script takes the changed
-logic onto the routed base engine. The behaviour of each revision at the
+eco1 and eco2's on top of it for eco2. The ECO script takes eco1's changed
+logic onto the routed base engine, and eco2's onto the routed eco1 engine, so
+that each counts its cells against the database it starts from. The behaviour of each revision at the
 ports and registers is given in the Sheratan-RXE interface, sections
 "Synchronized states in eco1 and eco2" and "Challenge budget and timestamp
 registers".
@@ -957,7 +958,9 @@ A core reset sets the budget to 255, so that challenges are answered before
 firmware first writes it, and clears the write flop. Writes during a core
 reset and the scrub after it are answered retry by the ring node's existing
 rules, and one that is pending when the reset comes is dropped, so a refill
-never lands during the reset. A ring reset alone leaves the budget, and a
+never lands during the reset. The ring node learns of a core reset up to three
+ring cycles late, and a write that it answers done in that time is dropped
+as well. A ring reset alone leaves the budget, and a
 write that it drops has no effect.
 
 The change sits on the forwarding loop, and a challenged RST forwards the CCB
