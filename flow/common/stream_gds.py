@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -18,8 +19,12 @@ arguments = parser.parse_args()
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = arguments.lef
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 options.lefdef_config.macro_resolution_mode = 1
+
+# The reader would also take every LEF beside the DEF, and a second view of
+# a macro there (the engine's block view beside the top's DEF) stops it.
+options.lefdef_config.read_lef_with_def = False
 
 macros = set()
 for path in arguments.lef:
