@@ -76,3 +76,8 @@ ENGINE_ROUTE_CLOSURE = tools/route_closure.tcl
 # the engine's final timing models, which leave out the bounds between the
 # clocks as the placed one does
 LAYOUT_ENGINE_VIEW = $(LAYOUT_ENGINE_BACK) --allow LPN-0006
+
+# The top's timing models leave out the bounds between clk_core and
+# clk_ring, as the engine's do. Of the top's ports only scan_en crosses them,
+# toward the ring chain's flops, so the warning is let pass.
+LAYOUT_TOP_VIEW = $(LAYOUT_TOP) --allow LPN-0006
