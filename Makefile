@@ -159,6 +159,7 @@ clean-engine:
 .SECONDARY:
 
 include flow/top/top.mk
+include flow/handoff.mk
 include murphi/model.mk
 include $(wildcard scripts/checks.mk)
 
