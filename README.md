@@ -101,6 +101,7 @@ alone does not rerun them.
 | `make engine-final` | engine clock trees, routing, GDS and hand-off views in `build/engine/views/` |
 | `make top-place` | top floorplan to detailed placement in `build/top/` |
 | `make top-final top-gds top-pictures` | top clock trees, routing, extraction, GDS with the engines merged, and its picture |
+| `make handoff` | the hand-off views of both levels for each revision in `build/handoff/LEVEL/REVISION/` (`make handoff-base` for the base alone) |
 | `make doc-pictures` | the routed pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed engine netlists and the top's netlist with the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
@@ -123,4 +124,5 @@ OpenROAD, OpenSTA, Verilator, Yosys, KLayout and ImageMagick (`make doc-pictures
 - [doc/specification.rst](doc/specification.rst): the design, its sizes and budgets.
 - [doc/interface.rst](doc/interface.rst): ports, formats, registers and behaviour, enough to verify from.
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan and what covers them.
+- [doc/integration.rst](doc/integration.rst): the hand-off views, pins, clocks, budgets, power, scan and revisions for chip integration.
 - [runs/](runs/index.rst): the table of runs and a record of each run that decided something.
