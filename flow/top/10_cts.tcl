@@ -18,7 +18,8 @@ proc is_flop {inst} {
   string match SDFH* [[$inst getMaster] getName]
 }
 
-# the next scan input that a net reaches, through repeaters
+# the next scan input that a net reaches through repeaters, or the
+# scan_out port that ends the chain
 proc next_scan_pin {net} {
   set found {}
   set nets [list $net]
@@ -33,6 +34,9 @@ proc next_scan_pin {net} {
       } elseif {[is_repeater $inst]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
     }
   }
   if {[llength $found] != 1} { error "[llength $found] scan inputs follow net [$net getName]" }
@@ -54,18 +58,33 @@ proc feeds {first second} {
   return 0
 }
 
+proc is_port {pin} {
+  string match *dbBTerm $pin
+}
+
 set reordered 0
 foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { if {![string match scan_in* [$bterm getName]]} continue; $bterm getName }]] {
-  set head_pin [next_scan_pin [[$block findBTerm $port] getNet]]
-  set head [$head_pin getNet]
+  # past the engines to the top's own flops
+  set pin [next_scan_pin [[$block findBTerm $port] getNet]]
+  while {![is_port $pin] && [[[$pin getInst] getMaster] getName] eq "rxe_engine"} {
+    set engine_output [string map {scan_in scan_out} [[$pin getMTerm] getName]]
+    set pin [next_scan_pin [[[$pin getInst] findITerm $engine_output] getNet]]
+  }
+  if {[is_port $pin]} continue
+  set head [$pin getNet]
   set flops {}
-  set pin $head_pin
-  while {[is_flop [$pin getInst]]} {
+  while {![is_port $pin] && [is_flop [$pin getInst]]} {
     lappend flops [$pin getInst]
     set pin [next_scan_pin [[[$pin getInst] findITerm QN] getNet]]
   }
+  if {![is_port $pin]} { error "$port: [[$pin getInst] getName] follows the top's flops" }
+
+  # The port keeps the buffer that drives it, whose input takes the last QN.
   set tail_pin $pin
-  if {![llength $flops]} continue
+  set port_driver [driver_of [$pin getNet]]
+  if {$port_driver ne "" && [is_repeater [$port_driver getInst]] && ![is_inverter [$port_driver getInst]]} {
+    set tail_pin [[$port_driver getInst] findITerm A]
+  }
 
   # units: a flop alone, or a flop with the next one that it feeds, such as
   # the two stages of a synchronizer
@@ -100,16 +119,15 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] { if {![string ma
 
   # Leaves follow the order that the chains were stitched in, from east to
   # west in columns 10 um wide whose leaves go down and up in turn, so that
-  # each chain still ends beside its first engine. Within a leaf the nearest
-  # unit comes next.
+  # each chain still starts beside its last engine. Within a leaf the
+  # nearest unit comes next.
   set keyed {}
   dict for {leaf centre} $centres {
     lassign $centre x y
     set column [expr {int(floor($x / (10.0 * $dbu)))}]
     lappend keyed [list [expr {-$column}] [expr {$column % 2 ? -$y : $y}] $leaf]
   }
-  set at [[[$block findBTerm $port] getBBox] xCenter]
-  set at [list $at [[[$block findBTerm $port] getBBox] yCenter]]
+  set at [place_of [driver_of $head]]
   set order {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set members [dict get $leaves [lindex $entry 2]]

@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/top/open.tcl
+source $::env(FLOW_DIR)/common/scan_trace.tcl
 
 # The engines are already chained in ring order from scan_in[n] to
-# scan_out[n]. The top's own flops of each clock domain go at the head of
-# that domain's chains, between scan_in[n] and the first engine, so that
-# scan_out[n] stays on the last engine's own output.
+# scan_out[n]. The top's own flops of each clock domain go at the tail of
+# that domain's chains, between the last engine and scan_out[n], so that
+# every engine's scan inputs keep the nets that synthesis wrote.
 set scan_chains {clk_core {0 1 2 3} clk_ring {4}}
 
 proc driver {net} {
@@ -84,10 +85,10 @@ foreach inst $first_stages {
 set followers [dict values $follower]
 puts "synchronizer first stages [llength $first_stages]"
 
-# Chains run from the scan_in pins at the north edge to the first engine at
-# the north-west corner. Each chain takes a band of the height, from the
-# north down, and crosses it from east to west in columns 10 um wide whose
-# flops go down and up in turn.
+# Chains run from the last engine's scan_out pins on the east edge to the
+# scan_out pins at the north edge. Each chain takes a band of the height,
+# from the north down, and crosses it from east to west in columns 10 um
+# wide whose flops go down and up in turn.
 proc westward {flops} {
   global place
   set keyed {}
@@ -97,6 +98,11 @@ proc westward {flops} {
     lappend keyed [list [expr {-$column}] [expr {$column % 2 ? -$y : $y}] $inst]
   }
   lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]
 }
 
 set listing [open $::env(STAGE_OUT).chains w]
@@ -118,55 +124,68 @@ dict for {port numbers} $scan_chains {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 
-    # The scan_in net reaches the first engine's scan_in pin alone, through
-    # the repeaters that placement may have put in; these go, since the
-    # top's flops now stand between the two.
-    set net [[$block findBTerm scan_in\[$number\]] getNet]
+    # the engines in ring order, up to scan_out[n] as synthesis left it
+    set engines_passed [trace_chain $number]
+    set last [lindex $engines_passed end]
+    set engine_pin [$last findITerm "scan_out\[$number\]"]
+    set output [$block findBTerm "scan_out\[$number\]"]
+
+    # The way from the last engine to scan_out[n] holds only the repeaters
+    # that placement may have put in. These go, since the top's flops now
+    # stand between the two, and the engine's pin keeps a net of its own.
+    set net [$engine_pin getNet]
     set repeaters {}
-    while {1} {
+    while {[llength [$net getBTerms]] == 0} {
       set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
-      if {[llength $loads] != 1} { error "scan_in\[$number\] branches at net [$net getName]" }
-      set load [lindex $loads 0]
-      set inst [$load getInst]
-      if {[[$inst getMaster] getName] eq "rxe_engine"} break
-      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { error "scan_in\[$number\] meets [$inst getName] before an engine" }
+      if {[llength $loads] != 1} { error "scan_out\[$number\] branches at net [$net getName]" }
+      set inst [[lindex $loads 0] getInst]
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { error "[$inst getName] stands between [$last getName] and scan_out\[$number\]" }
       lappend repeaters $inst
       set net [[$inst findITerm Y] getNet]
     }
-    set engine_pin $load
-    $engine_pin disconnect
-    foreach inst $repeaters {
-      set inner [[$inst findITerm Y] getNet]
-      odb::dbInst_destroy $inst
-      if {[llength [$inner getITerms]] == 0 && [llength [$inner getBTerms]] == 0} { odb::dbNet_destroy $inner }
+    if {[llength [$net getITerms]] != 1} { error "scan_out\[$number\] shares net [$net getName]" }
+    set inner [lmap inst $repeaters { [$inst findITerm Y] getNet }]
+    foreach inst $repeaters { odb::dbInst_destroy $inst }
+    foreach inner_net [lrange $inner 0 end-1] { odb::dbNet_destroy $inner_net }
+    if {[$engine_pin getNet] eq [$output getNet]} {
+      $engine_pin disconnect
+      $engine_pin connect [odb::dbNet_create $block "scan_tail_$number"]
     }
-    set net [[$block findBTerm scan_in\[$number\]] getNet]
 
-    # scan_in to the first SI, each QN to the next SI, the last QN to the engine
+    # the engine's pin to the first SI, each QN to the next SI, the last QN
+    # to scan_out[n], whose buffer the repair stage puts in
+    set net [$engine_pin getNet]
     set length 0.0
-    set pin_box [[$block findBTerm scan_in\[$number\]] getBBox]
-    set previous [list [expr {[$pin_box xCenter] / double($dbu)}] [expr {[$pin_box yCenter] / double($dbu)}]]
+    set previous [centre $engine_pin]
     foreach inst $order {
       [$inst findITerm SI] connect $net
-      set output [$inst findITerm QN]
-      set net [$output getNet]
+      set qn [$inst findITerm QN]
+      set net [$qn getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "[$inst getName]_scan"]
-        $output connect $net
+        $qn connect $net
       }
       lassign $previous x0 y0
       lassign [dict get $place $inst] x1 y1
       set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
       set previous [list $x1 $y1]
-      puts $listing "$number\t[$inst getName]"
     }
-    $engine_pin connect $net
+    set port_net [$output getNet]
+    $output disconnect
+    odb::dbNet_destroy $port_net
+    $output connect $net
     lassign $previous x0 y0
-    set pin_box [$engine_pin getBBox]
-    set length [expr {$length + abs([$pin_box xCenter] / double($dbu) - $x0) + abs([$pin_box yCenter] / double($dbu) - $y0)}]
-    puts $listing "$number\t[[$engine_pin getInst] getName]"
-    puts [format "chain %d on %s: %d top flops ahead of %s, %.0f um of hops, %d repeaters taken out" \
-      $number $port [llength $order] [[$engine_pin getInst] getName] $length [llength $repeaters]]
+    lassign [centre $output] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+
+    # the listing in chain order, traced anew from scan_in[n]
+    set stitched [trace_chain $number]
+    if {[lrange $stitched 0 [llength $engines_passed]-1] ne $engines_passed || [lrange $stitched [llength $engines_passed] end] ne $order} {
+      error "chain $number does not trace as it was stitched"
+    }
+    foreach inst $stitched { puts $listing "$number\t[$inst getName]" }
+    puts [format "chain %d on %s: %d engines, then %d top flops from %s to scan_out\[%d\], %.0f um of hops, %d repeaters taken out" \
+      $number $port [llength $engines_passed] [llength $order] [$last getName] $number $length [llength $repeaters]]
   }
 }
 close $listing
