@@ -35,7 +35,7 @@ TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN=r
 # stage, previous stage
 define top_stage
 $(TOP)/$(1).inputs: FORCE | $(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW))
-	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/settings.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC),THREADS=$(THREADS))
+	$$(call stamp,$(if $(2),$(TOP)/$(2).odb,$(TOP_NETLIST) $(TOP_ENGINE_VIEW)) $(TOP_ENGINE_LIB) flow/top/open.tcl flow/top/settings.tcl flow/top/$(1).tcl $$(COMMON_TCL) $(TOP_SDC) tools/layout_hook.tcl,THREADS=$(THREADS))
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_ENV) STAGE_IN=$(if $(2),$(TOP)/$(2).odb) STAGE_OUT=$(TOP)/$(1) \
 	  $(LAYOUT_TOP) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
