@@ -31,7 +31,7 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/rxe_top_block_view
 CLOCK_LIMITS_ENGINE ?= --max-skew 58.8 --max-insertion 294
 CLOCK_LIMITS_TOP ?= --max-skew 58.8 --max-insertion 588 --max-mean-offset 30
 
-CHECK_NAMES := scan-engine scan-top flat-timing utilization channels slvt clocks-engine clocks-top ir-split
+CHECK_NAMES := scan-engine scan-top flat-timing utilization channels slvt clocks-engine clocks-top ir-split eco-room
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES))
 
 check-scan-engine:
@@ -68,6 +68,20 @@ check-clocks-top:
 
 check-ir-split:
 	timeout 600 python3 scripts/ir_split.py --top $(IR_TOP_REPORT) --engine $(IR_ENGINE_REPORT)
+
+# The reserves that the specification leaves for the later changes: setup
+# slack at SS from the compare register into segment_update's registers and
+# through the RST decision into the fields it sets, and room for cells of
+# mean width near segment_update's cells
+ECO_ROOM_LIMITS ?= MIN_SLACK_PS=100 MIN_CELLS=300 REACH_UM=20
+ECO_ROOM_LAYOUT ?= $(CHECK_ENGINE)/15_final
+check-eco-room: THREADS = $(CHECK_THREADS)
+check-eco-room:
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) $(ECO_ROOM_LIMITS) THREADS=$(THREADS) ENGINE_DB=$(ECO_ROOM_LAYOUT).odb \
+	  ENGINE_SPEF=$(ECO_ROOM_LAYOUT).spef SDC=constraints/rxe_engine_func.sdc REPORT=$(CHECKS)/eco_room.rpt \
+	  $(LAYOUT) -log $(CHECKS)/eco_room.log scripts/eco_room.tcl > /dev/null || (tail -5 $(CHECKS)/eco_room.log; exit 1)
+	cat $(CHECKS)/eco_room.rpt
 
 # every check runs, one after the other, and the last line names those that failed
 checks:
