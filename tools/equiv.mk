@@ -31,6 +31,10 @@ $(eval $(call equiv_check,rxe_engine_8_scan_stitch,$(ENGINE)/8_scan_stitch.v,rxe
 $(eval $(call equiv_check,rxe_engine_10_detail_place,$(ENGINE)/10_detail_place.v,rxe_engine))
 $(eval $(call equiv_check,rxe_top_synth,$(BUILD)/synth/rxe_top/netlist.v,rxe_top))
 
+# the final netlist of an ECO revision, against its own patched RTL, in the
+# revision's build folder
+$(eval $(call equiv_check,rxe_engine_18_final,$(ENGINE)/18_final.v,rxe_engine))
+
 equiv-engine: $(EQUIV)/rxe_engine_8_scan_stitch/verdict $(EQUIV)/rxe_engine_10_detail_place/verdict
 equiv-top: $(EQUIV)/rxe_top_synth/verdict
 equiv: equiv-engine equiv-top

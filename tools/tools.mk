@@ -73,6 +73,12 @@ ENGINE_CTS_OPTIONS = -max_slew 60 -max_skew 40
 ENGINE_ROUTE_OPTIONS = -quick
 ENGINE_ROUTE_CLOSURE = tools/route_closure.tcl
 
+# The ECO stages on a routed engine, which end on checks of their own and
+# otherwise run as the engine's back end does.
+LAYOUT_ECO = LAYOUT_HOOK=tools/eco_layout_hook.tcl ROUTE_CLOSURE=$(ENGINE_ROUTE_CLOSURE) \
+  laypnr -no_splash --no-guess -threads $(ENGINE_BACK_THREADS) -exit \
+  --allow STA-1556 --allow GRT-0041 --allow DRT-9890 --allow ANT-9700
+
 # the engine's final timing models, which leave out the bounds between the
 # clocks as the placed one does
 LAYOUT_ENGINE_VIEW = $(LAYOUT_ENGINE_BACK) --allow LPN-0006
