@@ -96,46 +96,54 @@ $(eval $(call engine_back_stage,13_global_route,12_repair_timing))
 $(eval $(call engine_back_stage,14_detail_route,13_global_route))
 $(eval $(call engine_back_stage,15_final,14_detail_route))
 
-# hand-off views of the routed engine
+# hand-off views of a routed engine: views folder, final stage without its
+# extension, stage folder
 ENGINE_VIEWS := $(ENGINE)/views
-ENGINE_VIEW_ENV = $(ENGINE_BACK_ENV) STAGE_IN=$(ENGINE)/15_final.odb VIEW_DIR=$(ENGINE_VIEWS)
-
-# the timing models are written without the ports' drivers, since a model
-# counts the driver into every arc
-$(ENGINE_VIEWS)/rxe_engine_model.sdc: $(ENGINE_SDC)
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-# Liberty for each corner, each from a session with that corner alone
-define engine_liberty
-$(ENGINE_VIEWS)/rxe_engine_$(1).lib: $(ENGINE)/15_final.odb $(ENGINE_VIEWS)/rxe_engine_model.sdc flow/engine/view_liberty.tcl flow/engine/corners.tcl
-	$(ENGINE_VIEW_ENV) CORNER=$(2) SDC=$(ENGINE_VIEWS)/rxe_engine_model.sdc SPEF=$(ENGINE)/15_final.spef STAGE_OUT=$(ENGINE_VIEWS)/rxe_engine_$(1) \
-	  $(LAYOUT_ENGINE_VIEW) -log $(ENGINE_VIEWS)/rxe_engine_$(1).log flow/engine/view_liberty.tcl > /dev/null \
-	  || (tail -20 $(ENGINE_VIEWS)/rxe_engine_$(1).log; exit 1)
-endef
-$(eval $(call engine_liberty,ss,SS))
-$(eval $(call engine_liberty,tt,TT))
-$(eval $(call engine_liberty,ff,FF))
-
-$(ENGINE_VIEWS)/rxe_engine.lef: $(ENGINE)/15_final.odb flow/engine/view_lef.tcl flow/engine/abstract_lef.tcl flow/common/outline.tcl
-	mkdir -p $(@D)
-	$(ENGINE_VIEW_ENV) STAGE_OUT=$(ENGINE_VIEWS)/rxe_engine $(LAYOUT_ENGINE_BACK) -log $(ENGINE_VIEWS)/rxe_engine_lef.log flow/engine/view_lef.tcl > /dev/null \
-	  || (tail -20 $(ENGINE_VIEWS)/rxe_engine_lef.log; exit 1)
+ENGINE_VIEW_ENV = $(ENGINE_BACK_ENV) ENGINE_DIR=$(3) STAGE_IN=$(2).odb VIEW_DIR=$(1)
 
 # GDS from the final DEF with the cells' layouts, the SRAMs as black boxes
 PYTHON_EXE ?= python3
 ENGINE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 ENGINE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-$(ENGINE_VIEWS)/rxe_engine.gds: $(ENGINE)/15_final.odb flow/common/stream_gds.py
-	mkdir -p $(@D)
-	$(PYTHON_EXE) flow/common/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(ENGINE_LEFS)) \
-	  $(addprefix --gds ,$(ENGINE_CELL_GDS)) --black-box '^fakeram_' $(ENGINE)/15_final.def $@
+
+# Liberty for each corner, each from a session with that corner alone:
+# views folder, final stage, stage folder, file tag, corner
+define engine_liberty
+$(1)/rxe_engine_$(4).lib: $(2).odb $(1)/rxe_engine_model.sdc flow/engine/view_liberty.tcl flow/engine/corners.tcl
+	$(ENGINE_VIEW_ENV) CORNER=$(5) SDC=$(1)/rxe_engine_model.sdc SPEF=$(2).spef STAGE_OUT=$(1)/rxe_engine_$(4) \
+	  $$(LAYOUT_ENGINE_VIEW) -log $(1)/rxe_engine_$(4).log flow/engine/view_liberty.tcl > /dev/null \
+	  || (tail -20 $(1)/rxe_engine_$(4).log; exit 1)
+endef
+
+define engine_views
+# the timing models are written without the ports' drivers, since a model
+# counts the driver into every arc
+$(1)/rxe_engine_model.sdc: $$(ENGINE_SDC)
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$$(eval $$(call engine_liberty,$(1),$(2),$(3),ss,SS))
+$$(eval $$(call engine_liberty,$(1),$(2),$(3),tt,TT))
+$$(eval $$(call engine_liberty,$(1),$(2),$(3),ff,FF))
+
+$(1)/rxe_engine.lef: $(2).odb flow/engine/view_lef.tcl flow/engine/abstract_lef.tcl flow/common/outline.tcl
+	mkdir -p $$(@D)
+	$(ENGINE_VIEW_ENV) STAGE_OUT=$(1)/rxe_engine $$(LAYOUT_ENGINE_BACK) -log $(1)/rxe_engine_lef.log flow/engine/view_lef.tcl > /dev/null \
+	  || (tail -20 $(1)/rxe_engine_lef.log; exit 1)
+
+$(1)/rxe_engine.gds: $(2).odb flow/common/stream_gds.py
+	mkdir -p $$(@D)
+	$$(PYTHON_EXE) flow/common/stream_gds.py --tech $$(PLATFORM_DIR)/KLayout/asap7.lyt $$(addprefix --lef ,$$(ENGINE_LEFS)) \
+	  $$(addprefix --gds ,$$(ENGINE_CELL_GDS)) --black-box '^fakeram_' $(2).def $$@
 
 # netlist, parasitics, constraints and scan chains as the final stage wrote them
-$(ENGINE_VIEWS)/rxe_engine.%: $(ENGINE)/15_final.odb
-	mkdir -p $(@D)
-	cp $(ENGINE)/15_final.$* $@
+$(1)/rxe_engine.%: $(2).odb
+	mkdir -p $$(@D)
+	cp $(2).$$* $$@
+endef
+
+$(eval $(call engine_views,$(ENGINE_VIEWS),$(ENGINE)/15_final,$(ENGINE)))
 
 # The list of views, whose first line the top reads for the LEF, goes to
 # ABSTRACT_READY after the placed engine's abstract, which would overwrite it.
