@@ -170,6 +170,7 @@ include flow/top/top.mk
 include flow/handoff.mk
 include murphi/model.mk
 include $(wildcard scripts/checks.mk)
+include eco/eco.mk
 
 # floorplan and scan targets of the placed engine alone
 .PHONY: check-floorplan-engine
