@@ -201,20 +201,70 @@ test-six-engines:
 	$(SIX_ENGINES)/Vsix_engines_tb > $(SIX_ENGINES).out || (tail -20 $(SIX_ENGINES).out; exit 1)
 	tail -1 $(SIX_ENGINES).out
 
-# every level from its sources to GDS, then the sign-off of each level and
-# the project's own checks; each runs even after another one fails. The
-# top's power and IR run again with the engine's view as a block, which
-# those two checks need.
-SIGNOFF_LEVELS := rxe_engine rxe_top
-.PHONY: signoff
-signoff: engine-final top-gds top-pictures
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+# Every level and revision from its sources to GDS, then the sign-off of each
+# configuration and the project's own checks of each revision. Each runs even
+# after another one fails, and the last lines give every verdict. The
+# engine's runs go side by side. A top's run waits for its engine's run, whose
+# verdict it reads. The top's runs and the checks take turns, since each needs
+# most of the memory. The top's power, IR and macros checks run again with the
+# engine's view as a block, since they count only blocks as macros and the top
+# is laid out with the ring view, whose notch its cells fill.
+SIGNOFF_REVISIONS := base $(ECO_REVISIONS)
+SIGNOFF := $(BUILD)/signoff
+SIGNOFF_ENGINE_CORES := 5
+SIGNOFF_TOP_CORES := 10
+SIGNOFF_TURN := flock $(SIGNOFF)/turn.lock
+signoff_name = $(if $(filter base,$(2)),$(1),$(1)_$(2))
+comma := ,
+
+.PHONY: signoff signoff-views signoff-runs
+signoff-views: engine-final top-gds top-pictures $(ECO_REVISIONS) \
+  $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
+
+# a revision: its engine, its top and the top with the block view
+define signoff_revision
+.PHONY: signoff-$(2) signoff-$(3)
+signoff-$(2):
+	@mkdir -p $(SIGNOFF)
+	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
+signoff-$(3): signoff-$(2)
+	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
+	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D engine_lef=$(TOP)/rxe_engine_block.lef \
+	  --out $(SIGNOFF)/$(3)_block_view > $(SIGNOFF)/$(3)_block_view.log 2>&1
+endef
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision),$(call signoff_name,rxe_engine,$(revision)),$(call signoff_name,rxe_top,$(revision)))))
+
+# the own checks of each revision, on its engine and the base's top
+.PHONY: $(SIGNOFF_REVISIONS:%=checks-%)
+checks-base: signoff-rxe_top
+	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks > $(SIGNOFF)/checks-base.log 2>&1
+define revision_checks
+checks-$(1): signoff-rxe_top_$(1)
+	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
+	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
+	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_checks,$(revision))))
+
+signoff-runs: $(foreach revision,$(SIGNOFF_REVISIONS),checks-$(revision))
+
+# a run passes with SIGNOFF PASS, OPEN, or PARTIAL where it was asked for
+# some checks only and none failed
+SIGNOFF_LOGS = $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_name,rxe_engine,$(revision)) \
+  $(call signoff_name,rxe_top,$(revision)) $(call signoff_name,rxe_top,$(revision))_block_view checks-$(revision))
+signoff:
+	$(MAKE) signoff-views
+	@mkdir -p $(SIGNOFF)
+	rm -f $(SIGNOFF_LOGS:%=$(SIGNOFF)/%.log)
+	$(MAKE) -j 8 signoff-runs
+	@status=0; \
+	for name in $(SIGNOFF_LOGS); do \
+	  last=$$(tail -n 1 $(SIGNOFF)/$$name.log 2>/dev/null); \
+	  echo "$$name: $${last:-no verdict}"; \
+	  case "$$last" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"checks passed"*) ;; \
+	    "SIGNOFF PARTIAL"*) grep -q '^FAIL' $(SIGNOFF)/$$name.log && status=1 ;; \
+	    *) status=1 ;; esac; \
 	done; \
-	signoff run signoff/rxe_top.toml --only power,ir -D engine_lef=$(TOP)/rxe_engine_block.lef \
-	  --out $(BUILD)/signoff/rxe_top_block_view || status=1; \
-	$(MAKE) checks || status=1; \
 	exit $$status
 
 # pictures for the documents, drawn from the routed layouts

@@ -4,6 +4,7 @@ CHECKS ?= $(BUILD)/checks
 CHECK_ENGINE ?= $(BUILD)/engine
 CHECK_TOP ?= $(BUILD)/top
 CHECK_VIEWS ?= $(CHECK_ENGINE)/views
+CHECK_ENGINE_FINAL ?= $(CHECK_ENGINE)/15_final
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
@@ -48,13 +49,13 @@ check-flat-timing:
 	  --mode shift=constraints/rxe_top_shift.sdc --work $(CHECKS)/flat_timing --jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT)
 
 check-utilization:
-	$(CHECK_ENV) timeout 600 python3 scripts/utilization.py $(CHECK_ENGINE)/15_final.def
+	$(CHECK_ENV) timeout 600 python3 scripts/utilization.py $(CHECK_ENGINE_FINAL).def
 
 check-channels:
 	$(CHECK_ENV) timeout 600 python3 scripts/channels.py $(CHECK_TOP)/14_final.def --lef $(CHECK_VIEWS)/rxe_engine.lef
 
 check-slvt:
-	$(CHECK_ENV) timeout 600 python3 scripts/slvt_share.py rxe_engine=$(CHECK_ENGINE)/15_final.def \
+	$(CHECK_ENV) timeout 600 python3 scripts/slvt_share.py rxe_engine=$(CHECK_ENGINE_FINAL).def \
 	  rxe_top=$(CHECK_TOP)/14_final.def --lef $(CHECK_VIEWS)/rxe_engine.lef
 
 check-clocks-engine:
@@ -74,7 +75,7 @@ check-ir-split:
 # through the RST decision into the fields it sets, and room for cells of
 # mean width near segment_update's cells
 ECO_ROOM_LIMITS ?= MIN_SLACK_PS=100 MIN_CELLS=300 REACH_UM=20
-ECO_ROOM_LAYOUT ?= $(CHECK_ENGINE)/15_final
+ECO_ROOM_LAYOUT ?= $(CHECK_ENGINE_FINAL)
 check-eco-room: THREADS = $(CHECK_THREADS)
 check-eco-room:
 	@mkdir -p $(CHECKS)
