@@ -214,6 +214,8 @@ SIGNOFF := $(BUILD)/signoff
 SIGNOFF_ENGINE_CORES := 5
 SIGNOFF_TOP_CORES := 10
 SIGNOFF_TURN := flock $(SIGNOFF)/turn.lock
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_OPTIONS ?=
 signoff_name = $(if $(filter base,$(2)),$(1),$(1)_$(2))
 comma := ,
 
@@ -226,9 +228,9 @@ define signoff_revision
 .PHONY: signoff-$(2) signoff-$(3)
 signoff-$(2):
 	@mkdir -p $(SIGNOFF)
-	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
+	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
 signoff-$(3): signoff-$(2)
-	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
+	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
 	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D engine_lef=$(TOP)/rxe_engine_block.lef \
 	  --out $(SIGNOFF)/$(3)_block_view > $(SIGNOFF)/$(3)_block_view.log 2>&1
 endef
