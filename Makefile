@@ -231,7 +231,7 @@ signoff-$(2):
 	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
 signoff-$(3): signoff-$(2)
 	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
-	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D engine_lef=$(TOP)/rxe_engine_block.lef \
+	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D view=block -D engine_lef=$(TOP)/rxe_engine_block.lef \
 	  --out $(SIGNOFF)/$(3)_block_view > $(SIGNOFF)/$(3)_block_view.log 2>&1
 endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision),$(call signoff_name,rxe_engine,$(revision)),$(call signoff_name,rxe_top,$(revision)))))

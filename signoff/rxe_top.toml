@@ -1,5 +1,6 @@
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top_common.toml"]
 design = "design.json"
+name = "rxe_top-$view"
 
 [files]
 synth = "build/synth/rxe_top/netlist.v"

@@ -1,7 +1,9 @@
 # The engine's view as laid out is of class RING, so that the top's cells
-# fill its notch. The power and IR checks count only blocks, and run with
-# -D engine_lef=build/top/rxe_engine_block.lef, the same view as a block.
+# fill its notch. The power, IR and macros checks count only blocks, and run
+# with -D view=block -D engine_lef=build/top/rxe_engine_block.lef, the same
+# view as a block, under a name of its own.
 [vars]
+view = "ring"
 engine_lef = "build/top/rxe_engine_view.lef"
 
 [[mode]]

@@ -1,5 +1,6 @@
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top_common.toml"]
 design = "designs/rxe_top_eco1.json"
+name = "rxe_top_eco1-$view"
 
 # revision eco1: the base's routed top with the eco1 engine's views and GDS
 [files]

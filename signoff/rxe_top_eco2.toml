@@ -1,5 +1,6 @@
 include = ["signoff/rxe_top.limits.toml", "signoff/rxe_top_common.toml"]
 design = "designs/rxe_top_eco2.json"
+name = "rxe_top_eco2-$view"
 
 # revision eco2: the base's routed top with the eco2 engine's views and GDS
 [files]
