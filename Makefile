@@ -220,8 +220,12 @@ signoff_name = $(if $(filter base,$(2)),$(1),$(1)_$(2))
 comma := ,
 
 .PHONY: signoff signoff-views signoff-runs
-signoff-views: engine-final top-gds top-pictures $(ECO_REVISIONS) \
-  $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
+# The top reads the engine's views when its make starts, so the engine is
+# built by a make of its own first.
+signoff-views:
+	$(MAKE) engine-final
+	$(MAKE) top-gds top-pictures
+	$(MAKE) $(ECO_REVISIONS) $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
 
 # a revision: its engine, its top and the top with the block view
 define signoff_revision
