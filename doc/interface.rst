@@ -423,7 +423,9 @@ revisions the rules of the synchronized states apply in this order:
 
 - Rule T, eco2 only. While TS_REQUIRED is set, a segment with RST clear on a
   CCB with ``ts_ok`` set and without a timestamp option (``ts_present``
-  clear, section "Option parsing") is dropped. The command is DROP and the CCB
+  clear, section "Option parsing", which also holds for a first timestamp
+  option of a length other than 10) is dropped. The rule holds in
+  SYN-RECEIVED as in the other synchronized states. The command is DROP and the CCB
   is unchanged. TS_DROP_COUNT grows by one unless it is 255, and the drop that
   brings it to 255 sends the event TS_MISSING. The rule comes before
   acceptability and before rule S, so a SYN without a timestamp on such a
