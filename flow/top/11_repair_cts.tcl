@@ -6,6 +6,12 @@ read_constraints
 # slew and load behind the tree
 repair_design
 
+# The functional constraints hold the scan enable at 0, which leaves its tree
+# without slews, so its nets are repaired once more with the enable free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin 15
 
 # repeaters that the repairs put on a line through an engine are led round

@@ -246,12 +246,26 @@ proc lead_round {} {
         lappend cluster $load
       }
       lappend clusters $cluster
+      # Each group of loads takes its own run from the entry, with a repeater
+      # at least every 100 um, because the repairs leave these buffers alone
+      # and a longer run breaks the slew limit.
       foreach cluster $clusters {
         set x 0
         foreach load $cluster { incr x [lindex [place_of $load] 0] }
-        set exit [detour_buffer [list [expr {$x / [llength $cluster]}] $corridor]]
+        set exit_x [expr {$x / [llength $cluster]}]
+        set entry_x [lindex $from 0]
+        set steps [expr {int(ceil(abs($exit_x - $entry_x) / (100.0 * $dbu)))}]
+        set source $trunk
+        for {set step 1} {$step < $steps} {incr step} {
+          set repeater [detour_buffer [list [expr {$entry_x + ($exit_x - $entry_x) * $step / $steps}] $corridor]]
+          lappend added $repeater
+          [$repeater findITerm A] connect $source
+          set source [odb::dbNet_create $block [$repeater getName]_net]
+          [$repeater findITerm Y] connect $source
+        }
+        set exit [detour_buffer [list $exit_x $corridor]]
         lappend added $exit
-        [$exit findITerm A] connect $trunk
+        [$exit findITerm A] connect $source
         set branch [odb::dbNet_create $block [$exit getName]_net]
         [$exit findITerm Y] connect $branch
         foreach load $cluster {
