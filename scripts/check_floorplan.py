@@ -7,7 +7,7 @@ import sys
 
 ROW_PAIR_UM = 0.54
 MACRO_ORIENTS = {"N", "FN"}
-REPEATERS = re.compile(r"^(BUF|INV|HB)")
+REPEATERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 FIRST_STAGE = re.compile(r"first_stage")
 
 
