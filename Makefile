@@ -227,14 +227,15 @@ signoff-views:
 	$(MAKE) top-gds top-pictures
 	$(MAKE) $(ECO_REVISIONS) $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
 
-# a revision: its engine, its top and the top with the block view
+# a revision: its engine, its top, and beside that the top with the block view
 define signoff_revision
-.PHONY: signoff-$(2) signoff-$(3)
+.PHONY: signoff-$(2) signoff-$(3) signoff-$(3)_block_view
 signoff-$(2):
 	@mkdir -p $(SIGNOFF)
 	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
 signoff-$(3): signoff-$(2)
 	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
+signoff-$(3)_block_view: signoff-$(2)
 	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D view=block -D engine_lef=$(TOP)/rxe_engine_block.lef \
 	  --out $(SIGNOFF)/$(3)_block_view > $(SIGNOFF)/$(3)_block_view.log 2>&1
 endef
@@ -242,10 +243,10 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revisio
 
 # the own checks of each revision, on its engine and the base's top
 .PHONY: $(SIGNOFF_REVISIONS:%=checks-%)
-checks-base: signoff-rxe_top
+checks-base: signoff-rxe_top signoff-rxe_top_block_view
 	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks > $(SIGNOFF)/checks-base.log 2>&1
 define revision_checks
-checks-$(1): signoff-rxe_top_$(1)
+checks-$(1): signoff-rxe_top_$(1) signoff-rxe_top_$(1)_block_view
 	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
 	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
 	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
