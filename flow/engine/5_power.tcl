@@ -20,6 +20,43 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# OpenROAD's grid generator (26Q2) places every via on a rail whose lower
+# half lies below the origin 1 nm off the rail's centre line and then
+# removes it (PDN-0195), which leaves the VSS rail along the south edge
+# unconnected. Where that rail has no via, the vias and fill of the next
+# rail of the net, a row pair up, are copied down to it.
+set row_pair [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    set rails {}
+    set connected 0
+    foreach box [$swire getWires] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box isVia] && $y == 0} { set connected 1 }
+      if {![$box isVia] && [$box getWireShapeType] eq "FOLLOWPIN" && [$box yMin] < 0} {
+        lappend rails [list [$box xMin] [$box xMax]]
+      }
+    }
+    if {$connected || [llength $rails] == 0} continue
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} continue
+      if {([$box yMin] + [$box yMax]) / 2 != $row_pair} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach rail $rails {
+        lassign $rail x1 x2
+        if {$x < $x1 || $x > $x2} continue
+        if {[$box isVia]} {
+          odb::dbSBox_create $swire [$box getBlockVia] $x 0 [$box getWireShapeType]
+        } else {
+          odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] - $row_pair}] \
+            [$box xMax] [expr {[$box yMax] - $row_pair}] DRCFILL
+        }
+        break
+      }
+    }
+  }
+}
+
 # The M2 rails that end at the notch's two corners on its vertical edge, and
 # the M1 to M2 via arrays along them, stop two sites short, because the
 # router marks their ends against the corner of the outline. The M1 rails
