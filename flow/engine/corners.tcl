@@ -59,14 +59,16 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # worst setup and hold slack and their totals at each corner, in ps, printed
-# and kept in the stage's summary
+# and kept in the stage's summary. Scenes are looked up by name, because
+# OpenROAD's get_scenes returns names where the layout tool's returns objects.
 proc report_corners {} {
   set summary [open $::env(STAGE_OUT).summary w]
-  foreach scene [get_scenes] {
+  foreach name [dict keys $::corners] {
+    set scene [get_scenes $name]
     set figures [list setup_slack_ps [sta::worst_slack_scene $scene max] setup_tns_ps [sta::total_negative_slack_scene_cmd $scene max] \
                    hold_slack_ps [sta::worst_slack_scene $scene min] hold_tns_ps [sta::total_negative_slack_scene_cmd $scene min]]
     foreach {key value} $figures {
-      set line [format "%s_%s %.1f" [get_name $scene] $key [expr {$value * 1e12}]]
+      set line [format "%s_%s %.1f" $name $key [expr {$value * 1e12}]]
       puts $line
       puts $summary $line
     }
