@@ -121,3 +121,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 84,337 (V6)
      - 10,627 cells
      - sign-off of both levels
+   * - 2026-12-20 105e36d
+     - engine
+     - repair after the tree (OpenROAD)
+     - -191.2
+     - -77,566
+     - -31.9
+     - 3 edges
+     -
+     - 3,665 cells
+     - engine flow under OpenROAD
