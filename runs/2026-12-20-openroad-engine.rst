@@ -10,7 +10,8 @@ LAYOUT_ENGINE_BACK="ROUTE_CLOSURE=/dev/null openroad -no_splash -threads 4
 engine-final`` (commit 105e36d, synthesized netlist of the main build). The
 tree, route and route-closure settings of the make include belong to the
 layout tool and were left out, so the back end ran with OpenROAD's own
-defaults. The layout tool's run of the same commit is the reference.
+defaults. The reference is the layout tool's run of commit 5227284, whose
+results the two changes below leave as they were.
 
 Power grid
 ==========
@@ -48,9 +49,9 @@ the ends of the twelve M5 straps (-22 against -23 nm, covered by the vias).
 Stages 1 to 4 give the same DEF as the layout tool's, line for line, apart
 from the order of one row and the numbers in the tap cells' names.
 
-The back end next stopped in its first report, because ``get_scenes``
-returns the scene names in OpenROAD and scene objects in the layout tool.
-The corner report now looks each scene up by its name.
+The back end next stopped at the end of stage 11, in the corner report,
+because ``get_scenes`` returns the scene names in OpenROAD and scene objects
+in the layout tool. The corner report now looks each scene up by its name.
 
 Layout tool unchanged
 =====================
@@ -146,12 +147,23 @@ after repair), and hold into the late SRAMs stays short at FF. Hold repair
 added 3,998 buffers against about 2,600 in the layout tool's run.
 
 The stop is the second global route of stage 13, after repair and
-legalization, with three gcell edges over by one track beside the
-descriptor pins near the north end of the notch edge::
+legalization. Its congestion report names three gcell edges over by one
+track beside the descriptor pins near the north end of the notch edge::
 
    comment: capacity:32 usage:33 overflow:1
    bbox = (102.6000, 161.3100) - (103.1700, 161.8800) on Layer -
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The flow's log ends before the hold repair's figures. The stage was then
+run again outside the flow from the same database, with
+``-allow_congestion`` on both routes. Its setup repair gave the same
+figures (-50.2 ps on global-route parasitics), hold repair added 1,375
+buffers, and the second route ended with 1,050 tracks of overflow on 723
+gcells. 583 of these lie in the notch, up to 14 um beyond its edge, where
+the router has no capacity. Twenty nets were led out of the L there, among
+them the descriptor inputs ``desc0_data[172]`` and ``desc0_data[101]``. The
+stage then stopped in ``estimate_parasitics -global_routing`` (EST-0005),
+after ``repair_antennas`` had found no diode cell (GRT-0246).
 
 Peak memory was 1.7 GB. Not run under OpenROAD: the tree's skew and slew
 bounds, the router's options and the route-closure hook, which are the
