@@ -224,7 +224,7 @@ comma := ,
 # built by a make of its own first.
 signoff-views:
 	$(MAKE) engine-final
-	$(MAKE) top-gds top-pictures
+	$(MAKE) top-final top-gds top-pictures
 	$(MAKE) $(ECO_REVISIONS) $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
 
 # a revision: its engine, its top, and beside that the top with the block view
