@@ -17,3 +17,41 @@ rxe_engine,setup_slack_ns,0.066807
 rxe_engine,synth_cells,15939
 rxe_engine,timed_endpoints,18452
 rxe_engine,wire_length_um,238916
+rxe_engine_eco1,bench_ack_throughput_mseg_s,1356
+rxe_engine_eco1,bench_cycles,10806
+rxe_engine_eco1,bench_measure_end_ns,11976
+rxe_engine_eco1,bench_measure_start_ns,8448
+rxe_engine_eco1,bench_throughput_mseg_s,1305
+rxe_engine_eco1,cell_area_um2,3366.89
+rxe_engine_eco1,core_area_um2,28022.8
+rxe_engine_eco1,die_area_um2,28022.8
+rxe_engine_eco1,eco_cells,133
+rxe_engine_eco1,excepted_endpoints,6408
+rxe_engine_eco1,exceptions,12
+rxe_engine_eco1,hold_slack_ns,0.008108
+rxe_engine_eco1,max_delays_ns,1.176
+rxe_engine_eco1,period_ns,1.176
+rxe_engine_eco1,power_mw,46.6189
+rxe_engine_eco1,setup_slack_ns,0.064754
+rxe_engine_eco1,synth_cells,15882
+rxe_engine_eco1,timed_endpoints,18490
+rxe_engine_eco1,wire_length_um,241054
+rxe_engine_eco2,bench_ack_throughput_mseg_s,1356
+rxe_engine_eco2,bench_cycles,10806
+rxe_engine_eco2,bench_measure_end_ns,11976
+rxe_engine_eco2,bench_measure_start_ns,8448
+rxe_engine_eco2,bench_throughput_mseg_s,1305
+rxe_engine_eco2,cell_area_um2,3377.14
+rxe_engine_eco2,core_area_um2,28022.8
+rxe_engine_eco2,die_area_um2,28022.8
+rxe_engine_eco2,eco_cells,154
+rxe_engine_eco2,excepted_endpoints,6448
+rxe_engine_eco2,exceptions,12
+rxe_engine_eco2,hold_slack_ns,0.008108
+rxe_engine_eco2,max_delays_ns,1.176
+rxe_engine_eco2,period_ns,1.176
+rxe_engine_eco2,power_mw,46.636
+rxe_engine_eco2,setup_slack_ns,0.067834
+rxe_engine_eco2,synth_cells,16018
+rxe_engine_eco2,timed_endpoints,18534
+rxe_engine_eco2,wire_length_um,242405
