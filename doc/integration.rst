@@ -389,10 +389,10 @@ testbench's sustained workload.
      - 1.44%
      - ``make check-ir-split``, f241d43
 
-The top's power in that run is 381.3 mW at TT on the workload, each engine
-counted at the 46.6 mW of its own sign-off run. Those runs were made on the
-top's grid before the cut pitch of commit f3bedd0, and the power and IR
-checks have not been run again on the present grid.
+The top's power in that run is 381 mW at TT on the workload, each engine
+counted at the 46.6 mW of its own sign-off run. The top's figures are those
+of run A's block-view run (the present grid and layout); the split was
+computed before on the previous grid, whose top drop was the same.
 
 The engine's L-shaped view
 ==========================
@@ -462,10 +462,10 @@ The engine has three LEF views with the same outline, pins and SYMMETRY X Y.
    * - ``build/top/rxe_engine_view.lef``
      - RING
      - the top's layout, its routing and every check of the top's sign-off
-       other than power and IR
+       other than power, IR and macros
    * - ``build/top/rxe_engine_block.lef``
      - BLOCK
-     - the top's power and IR checks
+     - the top's power, IR and macros checks
 
 The placers and the placement check of the layout tool take the whole
 bounding box of a CLASS BLOCK macro as occupied, notch included. The top is
@@ -475,13 +475,19 @@ cells are placed in the notch and its wires cross the engines on M7. The
 grid generator joins only block macros, so the top's power stage turns the
 engine into a block while it builds the grid and back into a ring after.
 
-The top's power and IR checks of the sign-off count only CLASS BLOCK
-instances as macros and stop on the ring view. They run with the same view
-as a block (``signoff run signoff/rxe_top.toml --only power,ir -D
-engine_lef=build/top/rxe_engine_block.lef``), and the top's power and drop
-above rest on that run. The macros check, which also counts blocks only,
-found no macro in the top's whole run with the ring view and has not been
-run with the block view.
+The top's power, IR and macros checks of the sign-off count only CLASS
+BLOCK instances as macros. With the ring view the power check stops, and the
+IR and macros checks have no macro to judge. The three run again on the same
+layout with the same view declared as a block (``signoff run
+signoff/rxe_top.toml --only power,ir,macros -D view=block -D
+engine_lef=build/top/rxe_engine_block.lef``, as ``make signoff`` does), under
+the name ``rxe_top-block``. The top's power, its static drop and the split of
+the drop between the levels rest on that run, and so do the engines' places
+in the die and on the grid, their supply pins and the agreement of the
+engine's LEF, Liberty and model. That run's overlap item counts the top's
+notch cells as overlaps, because a block has no notch. The whole run's
+placement and routing checks, made with the ring view, and the floorplan
+check (``make check-floorplan``) judge the notch cells against the L.
 
 Scan chains
 ===========
@@ -490,9 +496,11 @@ Every flop is a scan flop, and the block has five chains that run from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 3 are clocked by ``clk_core``
 and chain 4 by ``clk_ring``, so no chain mixes the clocks and none needs a
 lockup latch. ``scan_en`` high selects shift in every flop and opens every
-clock gate. Top chain i joins the top's own flops with chain i of each
-engine, and takes the engines in the ring order 0, 2, 4, 6, 7, 5, 3, 1, so
-that each hop between engines is short. The scan flop of the kit has only an
+clock gate. Top chain i runs from ``scan_in[i]`` through chain i of each
+engine, in the ring order 0, 2, 4, 6, 7, 5, 3, 1 so that each hop between
+engines is short, and then through the top's own flops of its clock, which
+end at ``scan_out[i]``. Every engine scan input therefore carries the net of
+the RTL, and every ``scan_out`` port is driven by a top flop. The scan flop of the kit has only an
 inverting output, so the data are inverted once at every flop.
 
 .. list-table::
@@ -530,8 +538,9 @@ inverting output, so the data are inverted once at every flop.
      - 283
      - 2,432
 
-The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` from
-``make handoff-base`` at commit e38cce5. Each line of ``rxe_top.chains``
+The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` of the
+base. In eco1 engine chain 0 takes the revision's 9 new flops (947), and in
+eco2 its 11 more (958), so top chain 0 grows by 72 and 160 flops. Each line of ``rxe_top.chains``
 gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain
@@ -550,21 +559,22 @@ Revisions
      - state
    * - base
      - as released, without the RFC 5961 mitigations
-     - engine signed off (commit c85226b), top not signed off, with the
-       open items below
+     - engine SIGNOFF PASS (run A); top BASE_TOP_STATE
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - eco1 and eco2 figures follow their sign-off runs.
+     - engine SIGNOFF PASS (133 cells added, none moved); top not run whole
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - eco1 and eco2 figures follow their sign-off runs.
+     - engine SIGNOFF PASS (154 cells added on eco1, none moved); top not
+       run whole
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
-and never mixing folders of two revisions. Each revision is an ECO on the
-routed base engine that keeps its outline, pins and LEF, its clock tree and
-its SRAMs, and the top is the base's routed top in all three. The top's LEF,
+and never mixing folders of two revisions. eco1 is an ECO on the routed
+base engine and eco2 one on the routed eco1 engine. Each keeps the engine's
+outline, pins and LEF, its clock tree and its SRAMs, and the top is the
+base's routed top in all three. The top's LEF,
 netlist, SPEF and chains are therefore the same in every revision. Its GDS
 carries the revision's engine layout, its Liberty the revision's engine
 models, and its SDC the reference registers chosen with those models. The
@@ -580,10 +590,9 @@ TS_CONTROL (0x00030) reads back as 1 in eco2 alone.
 Open items
 ==========
 
-The top is not signed off, and the items below are open. Those marked
-``tool:`` in the sign-off's pending list are places where the sign-off
-command cannot serve this design, each with a check of the project that
-stands in for it.
+The items below are open in the sign-off's pending list. Those marked
+``tool:`` are places where the sign-off command cannot serve this design,
+each with a check of the project that stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -591,34 +600,30 @@ stands in for it.
 
    * - item
      - state
-   * - whole sign-off of the top on the present grid
-     - The top's whole run was made on the grid before commit f3bedd0 and
-       failed on 84,337 markers of the V6 spacing rule in the grid. On the
-       present grid only the DRC and grid checks were run, and both pass.
-   * - ``rxe_top:power:run``, ``rxe_top:ir:run``
+   * - ``rxe_top*-ring:power:run``, ``rxe_top*-ring:ir:run``
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power
        from it. The run with the engine's view as a block stands in and
-       passes (381.3 mW, 1.28% on VDD and 1.21% on VSS).
-   * - macros check of the top
-     - Not applicable in the whole run, which found no macro with the ring
-       view, and not yet run with the block view.
-   * - ``rxe_top:equiv:macros``, ``rxe_top:rtl:macros``
-     - ``tool:`` The list of inserted scan takes only ports, so the first
-       engine's scan inputs, which the top's chains feed after layout,
-       cannot be listed as rewired. The other 4,507 engine inputs and every
-       output are proved, and the scan shift simulation of the top shows
-       what each engine's scan inputs carry.
-   * - ``rxe_top:clocks:port_skew/func/SS/clk_core``, and the same at TT
-       and FF
-     - ``tool:`` The port-skew check takes the last engine's clock pin as
-       the register of the scan outputs and leaves out the engine's own
-       insertion of 145 to 180 ps at SS. The project's clock check finds the
-       engines' registers 25.6 ps (SS) and 11.6 ps (FF) before the top's
-       mean, within the 30 ps allowed.
-   * - sign-off of eco1 and eco2 at both levels
-     - eco1 and eco2 figures follow their sign-off runs.
-   * - hand-off views of eco1 and eco2
-     - ``make handoff`` stops at the first missing file of a revision's
-       engine views, which the revision's ECO run writes. eco1 and eco2
-       figures follow their sign-off runs.
+       passes (381 mW, 1.28% on VDD and 1.21% on VSS, run A).
+   * - ``rxe_top*-block:macros:overlap``
+     - ``tool:`` With the block view the macros check judges each engine by
+       its bounding box, which holds the top's cells in the notch (855,279
+       overlaps, every one a top cell in a notch). Its other items pass:
+       placement inside the die and on the grid, the engine's supply pins,
+       and the agreement of its LEF, Liberty and model.
+   * - ``rxe_top*-ring:clocks:port_skew/func/SS/clk_core``, and the same at
+       TT and FF
+     - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
+       the RTL does, and the port-skew check takes that engine's clock pin as
+       their port register, without the engine's own insertion of 145 to 180
+       ps at SS (0.19019 ns against 0.0588 ns at SS). The project's clock
+       check finds the engines' registers 19.1 ps before the top's mean at
+       SS, within the 30 ps allowed.
+   * - ``clocks-top``
+     - The ring clock's latest arrival at the top is 592.8 ps at SS against
+       the specification's 588 ps; the core clock's is 546.0 ps.
+   * - whole sign-off of the tops of eco1 and eco2
+     - Not run. Both revisions' engines pass their whole runs, and the top
+       of eco1 passed the timing checks with its engine's views
+       (``--only timing``). Their DRC, LVS and the rest follow in a later
+       run.

@@ -1100,6 +1100,35 @@ that eco2 also selects were not reached by the random simulation and add
 about ten cells. Each revision thus adds about 100 to 120 cells, well under
 the 300 allowed.
 
+The ECO runs on the routed engines give the figures below (record "Revisions
+eco1 and eco2 on the routed engine" of the run records). Each counts against
+its own start, the routed base for eco1 and the routed eco1 for eco2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - routed figure
+     - base
+     - eco1
+     - eco2
+   * - cells added, of them flops
+     -
+     - 133, 9
+     - 154, 11
+   * - cells moved
+     -
+     - 0
+     - 0
+   * - setup slack at SS, compare register to segment_update
+     - 299.4 ps
+     - 285.2 ps
+     - 298.9 ps
+   * - setup slack at SS, through the RST decision
+     - 310.5 ps
+     - 303.9 ps
+     - 237.4 ps
+
 Verification
 ============
 
