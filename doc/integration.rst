@@ -220,8 +220,9 @@ Clocks and resets
 The insertion figures are the models' minimum and maximum clock tree paths at
 their smallest input slew (``make handoff-base``, commit e38cce5). The latest
 register clock in the whole block, the engines' registers included, is
-582 ps at SS against the specification's 588 ps (``make check-clocks-top``,
-commit 6b2f417). In shift mode both clock ports run at 10 ns and no path
+546.0 ps on ``clk_core`` and 592.8 ps on ``clk_ring`` at SS against the
+specification's 588 ps, which the ring clock misses (``make
+check-clocks-top`` on run A's build, an open item below). In shift mode both clock ports run at 10 ns and no path
 joins the two domains, since no scan chain mixes them.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low, and each
@@ -300,8 +301,8 @@ c85226b).
 Within the block the engine's ports take 40% of each period as external
 delay (470 ps on the core and 3.2 ns on the ring, 4.0 ns in shift mode), as
 the specification derives in section "Engine boundary". Flat timing across
-both levels gives +58.7 ps setup at SS and +3.2 ps hold at FF in functional
-mode (``make check-flat-timing``, commit 6b2f417).
+both levels gives +58.7 ps setup at SS and +5.7 ps hold at FF in functional
+mode (``make check-flat-timing`` on run A's build).
 
 Power grid, bumps and IR drop
 =============================
@@ -377,22 +378,21 @@ testbench's sustained workload.
      - 0.5%
      - 0.24%
      - 0.23%
-     - engine sign-off, c85226b
+     - engine sign-off, run A (c29ca8a)
    * - top grid, engines as blocks
      - 2.5%
      - 1.28%
      - 1.21%
-     - top power and IR with the engine's view as a block, f241d43
+     - top power and IR with the engine's view as a block, run A (c29ca8a)
    * - both levels
      - 3%
      - 1.52%
      - 1.44%
-     - ``make check-ir-split``, f241d43
+     - ``make check-ir-split`` on run A's build
 
 The top's power in that run is 381 mW at TT on the workload, each engine
-counted at the 46.6 mW of its own sign-off run. The top's figures are those
-of run A's block-view run (the present grid and layout); the split was
-computed before on the previous grid, whose top drop was the same.
+counted at the 46.6 mW of its own sign-off run. Run A is the single ``make
+signoff`` of the README, on the present grid and layout.
 
 The engine's L-shaped view
 ==========================
@@ -403,7 +403,7 @@ the top. The eight engines are placed as below, and the notches of rows 0
 and 1 and of rows 2 and 3 face each other across the channel between the
 rows, forming pocket A (group A, engines 0 to 3) and pocket B (group B,
 engines 4 to 7). The channels between engines are 9.72 um wide
-(``make check-channels``, commit 6b2f417).
+(``make check-channels`` on run A's build).
 
 .. list-table::
    :header-rows: 1
@@ -540,12 +540,12 @@ inverting output, so the data are inverted once at every flop.
 
 The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` of the
 base. In eco1 engine chain 0 takes the revision's 9 new flops (947), and in
-eco2 its 11 more (958), so top chain 0 grows by 72 and 160 flops. Each line of ``rxe_top.chains``
-gives the chain and a top flop, or an engine instance where the chain passes
+eco2 its 11 more (958), so top chain 0 grows by 72 and 160 flops. Each line
+of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain
 was simulated on the final netlists of both levels (``make check-scan-engine``
-and ``check-scan-top``, commit 6b2f417).
+and ``check-scan-top`` on run A's build, and on each revision's engine).
 
 Revisions
 =========
@@ -559,7 +559,7 @@ Revisions
      - state
    * - base
      - as released, without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (run A); top BASE_TOP_STATE
+     - engine SIGNOFF PASS (run A); top SIGNOFF OPEN on its ``tool:`` rows alone
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
      - engine SIGNOFF PASS (133 cells added, none moved); top not run whole

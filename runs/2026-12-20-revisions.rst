@@ -1,6 +1,6 @@
-==========================================
+============================================
 Revisions eco1 and eco2 on the routed engine
-==========================================
+============================================
 
 Both functional changes were taken on the frozen engine as ECOs. eco1 (the
 challenge ACK of RFC 5961) starts from the routed base engine and eco2 (the

@@ -131,3 +131,53 @@ records beside this file give the paths, the diagnosis and the fix.
      -
      - 3,665 cells
      - engine flow under OpenROAD
+   * - 2026-12-20 c29ca8a
+     - engine
+     - routed, sign-off (run A, fresh clone)
+     - +66.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 22,369 cells
+     - closure of the top and one sign-off call
+   * - 2026-12-20 c29ca8a
+     - top
+     - routed, sign-off (run A's build)
+     - +112.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 61,754 cells
+     - closure of the top and one sign-off call
+   * - 2026-12-20 3bebd4e
+     - engine eco1
+     - ECO routed, sign-off
+     - +64.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 22,462 cells
+     - revisions eco1 and eco2
+   * - 2026-12-20 3bebd4e
+     - engine eco2
+     - ECO routed, sign-off
+     - +67.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 22,546 cells
+     - revisions eco1 and eco2
+   * - 2026-12-20 e1f4f6a
+     - top eco1
+     - timing only (``--only timing``)
+     - +112.2
+     - 0
+     - +4.7
+     - 
+     - 
+     - 61,754 cells
+     - revisions eco1 and eco2
