@@ -8,75 +8,99 @@ updates the CCB and sends one delivery or ACK command per segment to the DMA
 and transmit side. Eight hardened L-shaped engines (`rxe_engine`, four CCB
 banks of two SRAMs each) sit around a spine, and the top (`rxe_top`) holds the
 dispatch windows, the command and event merges and the register ring in the
-engines' notches.
+engines' notches. Two revisions follow the frozen base as ECOs on the routed
+engine: eco1 adds the challenge ACK of RFC 5961, and eco2 adds the timestamp
+rule of RFC 7323 to eco1.
 
 ![routed top](doc/images/rxe_top_routed.png)
 
 ## Status
 
-The RTL is frozen at commit f994c14 (see the specification, section RTL
-freeze). Both levels are routed to GDS by make from a clean checkout.
+Release 1.0 is commit e240c5a with this README. Not every level and revision
+signs off (below). The RTL of the base is frozen at commit f994c14 (specification, section RTL freeze), and each revision is a patch in
+`eco/` that make applies to a copy of it.
 
-- **Engine: SIGNOFF PASS** (`signoff run signoff/rxe_engine.toml`, whole,
-  on commit c85226b, 28 checks passed, the rest not applicable).
-- **Top: not signed off.** Its whole sign-off run (`signoff run signoff/rxe_top.toml`,
-  working tree of 3f379cd, 85 minutes) ends SIGNOFF FAIL. It passes bench,
-  coverage, mutants, gate-level runs, crossings, slack, electrical, grid, LVS,
-  routing and levels, and failed on one real miss, 84,337 markers of the V6
-  spacing rule in the top's power-grid vias, and on items where the command
-  cannot serve this design (below). The grid's M2-M7 via stacks now have the
-  cut pitch that the rule needs; on the relaid top (SS setup +120.5 ps, FF hold
-  +2.9 ps, 0 router markers in the flow) the DRC and grid checks pass, and the
-  other figures in the table are still those of the whole run on the previous
-  grid.
-- The project's own checks (`make checks`) pass, each run on its own in this
-  session on the layouts of 6b2f417, which are unchanged since.
+- **Engine, base: SIGNOFF PASS** in run A (28 checks passed, the rest not
+  applicable), and again with the release bars (`signoff run
+  signoff/rxe_engine.toml --release`, main build, commit e1f4f6a).
+- **Engine, eco1 and eco2: SIGNOFF PASS** in runs R (29 checks each). Each is
+  an ECO on the routed engine that keeps its pins, outline and clock tree
+  (frozen check, 0 changes), adds 133 and 154 cells and moves none, and is
+  proved equal to its resynthesized RTL and to the RTL. The engine's LEF is
+  byte for byte the base's, so the top is not laid out again.
+- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (`signoff run signoff/rxe_top.toml`, whole, on run A's build with its clone moved to commit e4fb15a, whose layouts equal c29ca8a's, after run A's own top run was killed; 25 checks passed, power, IR and port skew open on their rows). Its block-view run passes power (381 mW) and IR (1.28% VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
+- **Tops of eco1 and eco2: not signed off.** Their whole runs were not made in
+  this session, since each top run needs most of the machine's memory. The
+  top of eco1 was run with `--only timing,levels,goals`: setup +112.2 ps at
+  SS, hold +4.7 ps, electrical, sdc, constraints and levels pass, clocks open
+  on the `tool:` rows alone (goals had no figures to judge in that partial
+  run).
+- **Own checks:** all pass on run A's build but the clock check of the top, whose ring clock arrives at 592.8 ps against 588 ps (listed in `signoff/pending`): scan shift through every chain of both levels, flat timing (func +58.7 ps setup at SS, +5.7 ps hold at FF), utilization, channels, SLVT share, the engine's clock tree, IR split and the reserves for the ECOs.
+- The release runs (`--release`) of the two revisions' engines were started
+  and stopped unfinished to free memory for the top; those of the three tops
+  were not made. Each fails while a row is open, which the tops have.
 
-Figures below name the run and commit that produced them; the run records are
-in [runs/](runs/index.rst), with excerpts of the sign-off reports.
+Figures below name the run and commit that produced them. "run A" is the
+single `make signoff SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a
+fresh clone of commit c29ca8a with an empty build folder; "run R" are the
+revisions' whole engine runs in the main build at commit 3bebd4e, whose RTL
+and layouts later commits leave unchanged. Run A itself gave the engine
+SIGNOFF PASS, but its top run was ended by the kernel when the machine's
+memory ran out with other runs beside it, and its own checks lacked the top's
+final netlist, which make signoff now builds (record 2026-12-20-closure). A
+make signoff of all three revisions in one call has not been run. The run
+records are in [runs/](runs/index.rst).
 
-| target | specification | measured | run, commit |
-| --- | --- | --- | --- |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | bench run workload, engine sign-off, c85226b |
-| clock, engine, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF (func); shift +271.5 / +8.1 ps | engine sign-off, c85226b |
-| clock, top, routed | 1.176 ns at SS, hold at FF | setup +111.2 ps SS, hold +2.7 ps FF, both modes | top sign-off slack, on the DEF of 2780e8a, unchanged since |
-| clock, flat across both levels | 1.176 ns at SS, hold at FF | func setup +58.7 ps SS, hold +3.2 ps FF; shift setup +254.9 ps SS | `make check-flat-timing` on the routed databases of 6b2f417 |
-| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | engine sign-off, c85226b |
-| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS; with the engine's, 1.52% and 1.44% (power 381.3 mW, each engine at its own run's 46.6 mW) | top power and IR with the engine's view as a block, `build/signoff/rxe_top_block_view`, and `make check-ir-split`, f241d43 |
-| engine utilization over the L | 47% | 49.35% routed (47.8% placed) | `make check-utilization`, 6b2f417 |
-| channels between engines | at most 12 um | 9.72 um, all ten | `make check-channels`, 6b2f417 |
-| SLVT share | at most 25% of cells | 3.8% engine, 4.7% top, 4.0% in all | `make check-slvt`, 6b2f417 |
-| clock skew within a level | 58.8 ps | engine 28.9 ps, top 43.5 ps (clk_core, SS) | `make check-clocks-engine`, `check-clocks-top`, 6b2f417 |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 219 ps, top 582 ps; engines' registers 25.6 ps before the top's mean | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | `make check-scan-engine`, `check-scan-top`, 6b2f417 |
-| coverage | 90% of lines and branches | top 99.86% / 99.26%, engine 99.8% / 99.0% | sign-off coverage, c85226b |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, c85226b |
-| gate-level bench | passes on the synthesized and final netlists | 20 of 20 at each level, from three random starts and all ones | sign-off gatesim, c85226b |
-| descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | bench run latency |
-| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,589 routed | synthesis and layout, 6b2f417 |
+| target | specification | base | eco1 | eco2 | run |
+| --- | --- | --- | --- | --- | --- |
+| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | base: run A; revisions: runs R |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not run whole | not run whole | base: top run on run A's build |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, runs A and R |
+| engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, runs A and R |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +112.2 ps SS, hold +4.7 ps FF (func); shift +503.0 ps | +112.2, +4.7 (`--only timing`) | not run | top sign-off slack, run A's build; eco1 in the main build, e1f4f6a |
+| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +299.4 ps (RST decision +310.5) | +285.2 (+303.9) | +298.9 (+237.4) | `make check-eco-room` on each final engine, e1f4f6a |
+| ECO size against its start | at most 300 cells added or moved per engine | | 133 added, 0 moved | 154 added, 0 moved | frozen and goals checks, runs R |
+| engine frozen items | pins, outline, clock tree kept | | 0 changes, new flops on existing leaves | 0 changes, new flops on existing leaves | frozen check, runs R |
+| equivalence | final netlist equal to the RTL | engine and top proved | 4,050 registers, 856 macro inputs proved | 4,061 registers, 856 macro inputs proved | equiv and rtl checks, runs A and R |
+| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, runs A and R |
+| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS (381 mW); with the engine's, 1.52% and 1.44% | | | block-view run of run A; `make check-ir-split` |
+| engine utilization over the L | 47% | 49.35% routed | | | `make check-utilization`, run A's build |
+| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,023 and 262,686 um2 | same | same | goals check |
+| channels between engines | at most 12 um | 9.72 um | | | `make check-channels`, run A's build |
+| SLVT share | at most 25% of cells | 3.8% engine, 4.8% top, 4.0% in all | | | `make check-slvt`, run A's build |
+| clock skew within a level | 58.8 ps | engine 28.9 ps, top 46.6 ps (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run A's build |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 219.4 ps; top clk_core 546.0 ps, clk_ring 592.8 ps (open); engines' registers 19.3 ps before the top's mean | | | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | engine chain 0 947 flops | engine chain 0 958 flops | `make check-scan-engine`, `check-scan-top` |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.26% | 99.8% / 99.5% | 99.8% / 99.5% | sign-off coverage, runs A and R |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | 100% / 95% | 100% / 95% | sign-off mutants, runs A and R |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | 22 of 22 | 24 of 24 | sign-off gatesim, runs A and R |
+| descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
+| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 61,754 routed | 22,462 routed | 22,546 routed | synthesis and layout |
 
-Closed: specification, interface, review table, reference model, Murphi
-models, RTL (frozen), testbench, constraints for both modes and levels,
-synthesis, scan, clock trees, routing, GDS and hand-off views of the engine,
-the top's routing and GDS, the engine's sign-off, coverage in CI, and the own
-checks of scan, flat timing, utilization, channels, SLVT share and clock
-trees.
+Closed: specification, interface, review tables of the plan and of the
+revisions, reference model, Murphi models, RTL (frozen), testbench,
+constraints for both modes and levels, synthesis, scan with the top's flops at
+the tail of each chain, clock trees, routing, GDS and hand-off views of both
+levels and all three revisions, the engine's sign-off in every revision, the
+revisions as scripted ECOs with their patches, CI in 12 minutes, and the own
+checks but one.
 
-Open, each listed in [signoff/pending](signoff/pending) with its stand-in:
-- A whole sign-off run of the top on the new grid, which has had only the
-  DRC and grid checks.
-- The top's power and IR checks stop on the engine's view of class RING, which
-  the top needs so that its cells fill the notch; they count only blocks as
-  macros (`tool:` rows). A run with the same view as a block
-  (`-D engine_lef=build/top/rxe_engine_block.lef --only power,ir`) stands in
-  and passes: 381.3 mW, IR 1.28% VDD and 1.21% VSS.
-- Equivalence and the RTL check at the top: the first engine's scan inputs
-  are fed by the top's chains after layout, and the inserted-scan list takes
-  only ports (`tool:` rows); the scan shift simulation shows those inputs.
-- Port skew at the top: the check takes the last engine's clock pin, which
-  drives the scan outputs, as the port register and leaves out the engine's
-  own insertion (`tool:` rows); the own clock check finds the engines'
-  registers within 30 ps of the top's mean.
+Open, each in [signoff/pending](signoff/pending) with its figure:
+- `tool:` rows of the top, where the sign-off command cannot serve the
+  L-shaped engine: power and IR stop on the engine's ring view and run with
+  the block view instead (381 mW, 1.28% and 1.21%); with the block view the
+  macros check counts the top's notch cells as overlaps (855,279), while its
+  other items pass; port skew takes the first engine's clock pin, which the
+  `scan_in` ports feed as the RTL does, as a port register without the
+  engine's insertion, and `make check-clocks-top` stands in (engines'
+  registers 19.3 ps before the top's mean). The top checks that rest on the
+  block view are power, IR, the IR split and the macros items; the whole
+  run's placement and routing checks and `make check-floorplan` judge the
+  notch cells against the L.
+- `clocks-top`: the top's ring clock arrives 4.8 ps past the specification's
+  588 ps at SS.
+- The whole sign-off runs of the eco1 and eco2 tops, and the release runs of
+  the revisions and tops.
 
 Listed weaknesses: the crossing race C2 (ring reset as the core answers) is
 tested but was never seen to fail, even without its fix; mutant survivors that
@@ -84,32 +108,34 @@ no test can kill (engine: the first port's turn after a core reset, which the
 interface leaves free; top: a ring-settle bit that gives the same two hold
 cycles, address bit 8 against 1024, the event merge's reset behind a ready
 tied high, and a redundant return flag that needs metastability to matter);
-`flow/common/outline.tcl` reads the die's polygon in a form that only the
-layout tool returns, so the engine flow does not yet run in OpenROAD itself;
-the top's first eight stages do not stamp the layout hook, so a change to it
-alone does not rerun them.
+the mutant draw puts few mutants in the revisions' new logic (none in eco1's,
+one in eco2's, caught); the engine flow under OpenROAD itself stops at its
+second global route on congestion beside the descriptor pins, with setup
+missed by 191 ps at that point.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check (24 minutes in a clean clone) |
-| `make signoff` | every level from its sources to GDS, the sign-off of each level into `build/signoff/`, then `make checks` |
-| `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12.1 minutes in a clean clone, commit 836b227) |
+| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/`, the block-view runs of each top, the own checks of each revision, and every verdict at the end (`SIGNOFF_REVISIONS=base` for the base alone, `SIGNOFF_OPTIONS=--record` to renew `runs/signoff.csv`) |
+| `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make engine` | engine floorplan to detailed placement, one database and DEF per stage in `build/engine/` |
-| `make engine-final` | engine clock trees, routing, GDS and hand-off views in `build/engine/views/` |
-| `make top-place` | top floorplan to detailed placement in `build/top/` |
+| `make engine-final` | engine clock trees, routing, GDS and views in `build/engine/views/` |
+| `make top-place` | top floorplan to detailed placement in `build/top/` (run after `make engine-final`, whose views the top reads when its make starts) |
 | `make top-final top-gds top-pictures` | top clock trees, routing, extraction, GDS with the engines merged, and its picture |
+| `make eco1 eco2` | the revisions: patched sources, their synthesis, the ECO stages on the routed engine and the revision's views in `build/ecoN/engine/` |
 | `make handoff` | the hand-off views of both levels for each revision in `build/handoff/LEVEL/REVISION/` (`make handoff-base` for the base alone) |
 | `make doc-pictures` | the routed pictures in `doc/images/` |
 | `make equiv` | equivalence of the placed engine netlists and the top's netlist with the RTL |
 | `make model` | the Murphi models (outside CI; needs the `rumur` package) |
 | `make model-selftest`, `make test-six-engines` | the reference model's hand-worked cases, and the out-of-range engine drop with six engines |
 
-A stage reruns only when the content of its inputs changes. `build/` may be a
-link to a cache folder; a clean checkout rebuilds everything from committed
-files.
+A stage reruns only when the content of its inputs changes, and a rebuild
+repeats every database, DEF, view and GDS byte for byte at the same thread
+count. `build/` may be a link to a cache folder; a clean checkout rebuilds
+everything from committed files.
 
 ## Tools
 
@@ -117,12 +143,15 @@ The project needs the installed sign-off command `signoff` (its checks are
 the sign-off; configurations in `signoff/`), a synthesis tool, a layout tool
 that takes OpenROAD's commands, a simulator and an equivalence checker, all
 named with their versions in [tools/README.rst](tools/README.rst), and
-OpenROAD, OpenSTA, Verilator, Yosys, KLayout and ImageMagick (`make doc-pictures`). `make model` needs rumur.
+OpenROAD, OpenSTA, Verilator, Yosys, KLayout, the Z3 solver (the ECOs' netlist
+patch, Debian package `z3`) and ImageMagick (`make doc-pictures`). `make
+model` needs rumur. The engine flow also runs under OpenROAD itself as far as
+its second global route (record 2026-12-20-openroad-engine).
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the design, its sizes and budgets.
-- [doc/interface.rst](doc/interface.rst): ports, formats, registers and behaviour, enough to verify from.
-- [doc/design_review.rst](doc/design_review.rst): the faults found in the plan and what covers them.
+- [doc/specification.rst](doc/specification.rst): the design, its sizes and budgets, and the revisions.
+- [doc/interface.rst](doc/interface.rst): ports, formats, registers and behaviour of every revision, enough to verify from.
+- [doc/design_review.rst](doc/design_review.rst): the faults found in the plan and in the revisions, and what covers them.
 - [doc/integration.rst](doc/integration.rst): the hand-off views, pins, clocks, budgets, power, scan and revisions for chip integration.
 - [runs/](runs/index.rst): the table of runs and a record of each run that decided something.
