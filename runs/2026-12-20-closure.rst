@@ -127,7 +127,8 @@ CI in a clean clone took 20 to 24 minutes, with every step in turn. The
 mutants, the bench with coverage, and the own tests with the placement flow
 now run as three groups side by side, every step still run and counted, and
 the run fails when fewer steps report than are listed. A clean clone with an
-empty HOME passed all 12 steps in 12.1 minutes (commit 836b227).
+empty HOME passed all 12 steps in 12.1 minutes (commit 836b227), and in
+10.4 minutes at commit 091a7e2.
 
 Reserves for the later changes
 ==============================

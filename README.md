@@ -117,7 +117,7 @@ missed by 191 ps at that point.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12.1 minutes in a clean clone, commit 836b227) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (10.4 minutes in a clean clone with an empty HOME, commit 091a7e2) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/`, the block-view runs of each top, the own checks of each revision, and every verdict at the end (`SIGNOFF_REVISIONS=base` for the base alone, `SIGNOFF_OPTIONS=--record` to renew `runs/signoff.csv`) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
