@@ -616,7 +616,7 @@ each with a check of the project that stands in for it.
      - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
        the RTL does, and the port-skew check takes that engine's clock pin as
        their port register, without the engine's own insertion of 145 to 180
-       ps at SS (0.19019 ns against 0.0588 ns at SS). The project's clock
+       ps at SS (0.18465 ns against 0.0588 ns at SS). The project's clock
        check finds the engines' registers 19.1 ps before the top's mean at
        SS, within the 30 ps allowed.
    * - ``clocks-top``

@@ -58,7 +58,9 @@ the top's listing).
      - 0.11444 ns
      - 0.10648 ns
 
-The port-skew items still fail, now on the other end of the chains. As in the
+The port-skew items still fail, now on the other end of the chains. On the
+final layout (commit b4629d7, the top's run on run A's build) they read
+0.18465 ns at SS, 0.13316 ns at TT and 0.10462 ns at FF. As in the
 RTL, the ``scan_in`` ports reach the first engine's scan inputs directly, and
 the check takes that engine's clock pin, at 0.3356 ns against a mean of
 0.5258 ns at SS, as the port register, without the engine's own insertion of
