@@ -203,17 +203,22 @@ test-six-engines:
 
 # Every level and revision from its sources to GDS, then the sign-off of each
 # configuration and the project's own checks of each revision. Each runs even
-# after another one fails, and the last lines give every verdict. The
-# engine's runs go side by side. A top's run waits for its engine's run, whose
-# verdict it reads. The top's runs and the checks take turns, since each needs
-# most of the memory. The top's power, IR and macros checks run again with the
-# engine's view as a block, since they count only blocks as macros and the top
-# is laid out with the ring view, whose notch its cells fill.
+# after another one fails, and the last lines give every verdict. A top's run
+# needs most of the memory and takes about an hour and a half, so the tops run
+# one at a time (the turn lane) and set the wall time. The engines' runs go
+# first, side by side, since each top reads its engine's verdict. The rest runs
+# in a second lane beside the tops, one job at a time: the top's power, IR
+# and macros checks with the engine's view as a block (they count only blocks
+# as macros and the top is laid out with the ring view, whose notch its cells
+# fill), and the own checks. A job in the second lane is the kernel's first choice if memory runs
+# out, so that a top's run is never the one ended.
 SIGNOFF_REVISIONS := base $(ECO_REVISIONS)
 SIGNOFF := $(BUILD)/signoff
 SIGNOFF_ENGINE_CORES := 5
+SIGNOFF_BESIDE_CORES := 4
 SIGNOFF_TOP_CORES := 10
 SIGNOFF_TURN := flock $(SIGNOFF)/turn.lock
+SIGNOFF_BESIDE := flock $(SIGNOFF)/beside.lock choom -n 1000 --
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 signoff_name = $(if $(filter base,$(2)),$(1),$(1)_$(2))
@@ -227,33 +232,40 @@ signoff-views:
 	$(MAKE) top-final top-gds top-pictures
 	$(MAKE) $(ECO_REVISIONS) $(foreach revision,$(ECO_REVISIONS),$(BUILD)/handoff/rxe_top/$(revision)/rxe_top.gds)
 
-# a revision: its engine, its top, and beside that the top with the block view
-define signoff_revision
-.PHONY: signoff-$(2) signoff-$(3) signoff-$(3)_block_view
-signoff-$(2):
+# the engines' runs, side by side
+define signoff_engine
+.PHONY: signoff-$(1)
+signoff-$(1):
 	@mkdir -p $(SIGNOFF)
-	-signoff run signoff/$(2).toml -j $(SIGNOFF_ENGINE_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(2) > $(SIGNOFF)/$(2).log 2>&1
+	-signoff run signoff/$(1).toml -j $(SIGNOFF_ENGINE_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(1) > $(SIGNOFF)/$(1).log 2>&1
+endef
+$(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_engine,$(call signoff_name,rxe_engine,$(revision)))))
+
+# a revision's top, and the same top with the block view
+define signoff_revision
+.PHONY: signoff-$(3) signoff-$(3)_block_view
 signoff-$(3): signoff-$(2)
 	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
 signoff-$(3)_block_view: signoff-$(2)
-	-signoff run signoff/$(3).toml -j $(SIGNOFF_ENGINE_CORES) --only power$(comma)ir$(comma)macros -D view=block -D engine_lef=$(TOP)/rxe_engine_block.lef \
+	-$(SIGNOFF_BESIDE) signoff run signoff/$(3).toml -j $(SIGNOFF_BESIDE_CORES) --only power$(comma)ir$(comma)macros -D view=block -D engine_lef=$(TOP)/rxe_engine_block.lef \
 	  --out $(SIGNOFF)/$(3)_block_view > $(SIGNOFF)/$(3)_block_view.log 2>&1
 endef
 $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revision),$(call signoff_name,rxe_engine,$(revision)),$(call signoff_name,rxe_top,$(revision)))))
 
-# the own checks of each revision, on its engine and the base's top
+# the own checks of each revision, on its engine and the base's top; the IR
+# split reads the engine's run and the top's run with the block view
 .PHONY: $(SIGNOFF_REVISIONS:%=checks-%)
-checks-base: signoff-rxe_top signoff-rxe_top_block_view
-	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks > $(SIGNOFF)/checks-base.log 2>&1
+checks-base: signoff-rxe_engine signoff-rxe_top_block_view
+	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks > $(SIGNOFF)/checks-base.log 2>&1
 define revision_checks
-checks-$(1): signoff-rxe_top_$(1) signoff-rxe_top_$(1)_block_view
-	-$(SIGNOFF_TURN) $(MAKE) --no-print-directory checks CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
+checks-$(1): signoff-rxe_engine_$(1) signoff-rxe_top_$(1)_block_view
+	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
 	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
 	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_checks,$(revision))))
 
-signoff-runs: $(foreach revision,$(SIGNOFF_REVISIONS),checks-$(revision))
+signoff-runs: $(foreach revision,$(SIGNOFF_REVISIONS),checks-$(revision) signoff-$(call signoff_name,rxe_top,$(revision)))
 
 # a run passes with SIGNOFF PASS, OPEN, or PARTIAL where it was asked for
 # some checks only and none failed
@@ -263,7 +275,7 @@ signoff:
 	$(MAKE) signoff-views
 	@mkdir -p $(SIGNOFF)
 	rm -f $(SIGNOFF_LOGS:%=$(SIGNOFF)/%.log)
-	$(MAKE) -j 8 signoff-runs
+	$(MAKE) -j 12 signoff-runs
 	@status=0; \
 	for name in $(SIGNOFF_LOGS); do \
 	  last=$$(tail -n 1 $(SIGNOFF)/$$name.log 2>/dev/null); \
