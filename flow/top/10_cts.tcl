@@ -1,5 +1,46 @@
 source $::env(FLOW_DIR)/top/corners.tcl
 read_constraints
+
+# A clock gate with few registers drives them through a branch of its own
+# behind the gate, and the tree delays every other sink of its clock to match
+# the latest one. Where placement has pulled one of them far from the rest,
+# that branch sets the whole clock's latency: two of the eight registers of
+# top_node's header gate sat beside the first engine's ring pins, 112 um from
+# the other six, and so the ring clock's tree and the engines' ring pins were
+# about 45 ps later than they need be (the clock check's latest ring sink was
+# 592.8 ps against 588). Such registers go to the median of their gate's
+# registers before the tree is built. Their data paths run on the ring clock,
+# whose period is 8 ns, or through the crossings' bounds.
+proc gather_gated_registers {most reach} {
+  global block dbu
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers [$iterm getInst]
+      }
+    }
+    if {[llength $registers] < 2 || [llength $registers] > $most} continue
+    set xs [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 0 }]]
+    set ys [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 1 }]]
+    set x [lindex $xs [expr {[llength $xs] / 2}]]
+    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    foreach inst $registers {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {$distance <= $reach * $dbu} continue
+      puts [format "%s: %.1f um from the median of %s's registers, moved to it" [$inst getName] \
+        [expr {$distance / double($dbu)}] [$gate getName]]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "gated registers moved to their gates' median: $moved"
+  if {$moved} { detailed_placement }
+}
+gather_gated_registers 32 20
 estimate_parasitics -placement
 
 # The engines' clock pins are sinks whose models carry their own insertion
