@@ -181,3 +181,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 
      - 61,754 cells
      - revisions eco1 and eco2
+   * - 2026-12-21 3066eae
+     - top
+     - routed (flow reports, own checks)
+     - +77.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 62,199 cells
+     - the top's ring clock
