@@ -206,7 +206,8 @@ test-six-engines:
 # after another one fails, and the last lines give every verdict. A top's run
 # needs most of the memory and takes about an hour and a half, so the tops run
 # one at a time (the turn lane) and set the wall time. The engines' runs go
-# first, side by side, since each top reads its engine's verdict. The rest runs
+# first, side by side, since each top reads its engine's verdict, and the tops
+# wait for all of them, since an engine's run takes some 9 GB. The rest runs
 # in a second lane beside the tops, one job at a time: the top's power, IR
 # and macros checks with the engine's view as a block (they count only blocks
 # as macros and the top is laid out with the ring view, whose notch its cells
@@ -244,7 +245,7 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_engine,$(call sign
 # a revision's top, and the same top with the block view
 define signoff_revision
 .PHONY: signoff-$(3) signoff-$(3)_block_view
-signoff-$(3): signoff-$(2)
+signoff-$(3): $(foreach revision,$(SIGNOFF_REVISIONS),signoff-$(call signoff_name,rxe_engine,$(revision)))
 	-$(SIGNOFF_TURN) signoff run signoff/$(3).toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_OPTIONS) --out $(SIGNOFF)/$(3) > $(SIGNOFF)/$(3).log 2>&1
 signoff-$(3)_block_view: signoff-$(2)
 	-$(SIGNOFF_BESIDE) signoff run signoff/$(3).toml -j $(SIGNOFF_BESIDE_CORES) --only power$(comma)ir$(comma)macros -D view=block -D engine_lef=$(TOP)/rxe_engine_block.lef \
