@@ -66,13 +66,14 @@ $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	  $(LAYOUT_TOP_BACK) -log $(TOP)/$(1).log flow/top/$(1).tcl > /dev/null || (tail -20 $(TOP)/$(1).log; exit 1)
 endef
 
-TOP_BACK_STAGES := 9_detours 10_cts 11_repair_cts 12_global_route 13_detail_route 14_final
+TOP_BACK_STAGES := 9_detours 10_cts 11_repair_cts 12_global_route 13_detail_route 13_repair_routed 14_final
 $(eval $(call top_back_stage,9_detours,8_detail_place))
 $(eval $(call top_back_stage,10_cts,9_detours))
 $(eval $(call top_back_stage,11_repair_cts,10_cts))
 $(eval $(call top_back_stage,12_global_route,11_repair_cts))
 $(eval $(call top_back_stage,13_detail_route,12_global_route))
-$(eval $(call top_back_stage,14_final,13_detail_route))
+$(eval $(call top_back_stage,13_repair_routed,13_detail_route))
+$(eval $(call top_back_stage,14_final,13_repair_routed))
 
 # final netlist without the cells that have supply pins alone
 $(TOP)/14_final.v: $(TOP)/14_final.odb flow/common/write_netlist.tcl
