@@ -191,3 +191,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,199 cells
      - the top's ring clock
+   * - 2026-12-21 2f8d99b
+     - top
+     - routed, sign-off (run B)
+     - +99.1
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 62,199 cells
+     - the top's data slew (electrical fails on 4 pins)
+   * - 2026-12-21 c9cb583
+     - top
+     - routed repair, ``--only electrical,slack``
+     - +96.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 62,208 cells
+     - the top's data slew
