@@ -218,11 +218,12 @@ Clocks and resets
        top's model 427 to 486 ps at SS and 270 to 316 ps at FF.
 
 The insertion figures are the models' minimum and maximum clock tree paths at
-their smallest input slew (``make handoff-base``, commit e38cce5). The latest
-register clock in the whole block, the engines' registers included, is
-546.0 ps on ``clk_core`` and 592.8 ps on ``clk_ring`` at SS against the
-specification's 588 ps, which the ring clock misses (``make
-check-clocks-top`` on run A's build, an open item below). In shift mode both clock ports run at 10 ns and no path
+their smallest input slew (``make handoff-base``, commit e38cce5, before the
+top was relaid; see "Views"). The latest register clock in the whole block,
+the engines' registers included, is 547.9 ps on ``clk_core`` and 532.1 ps on
+``clk_ring`` at SS against the specification's 588 ps, with the engines'
+registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean
+(``make check-clocks-top``, run C, commit c9cb583). In shift mode both clock ports run at 10 ns and no path
 joins the two domains, since no scan chain mixes them.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low, and each
@@ -301,8 +302,8 @@ c85226b).
 Within the block the engine's ports take 40% of each period as external
 delay (470 ps on the core and 3.2 ns on the ring, 4.0 ns in shift mode), as
 the specification derives in section "Engine boundary". Flat timing across
-both levels gives +58.7 ps setup at SS and +5.7 ps hold at FF in functional
-mode (``make check-flat-timing`` on run A's build).
+both levels gives +58.7 ps setup at SS and +5.1 ps hold at FF in functional
+mode (``make check-flat-timing``, run C).
 
 Power grid, bumps and IR drop
 =============================
@@ -378,21 +379,23 @@ testbench's sustained workload.
      - 0.5%
      - 0.24%
      - 0.23%
-     - engine sign-off, run A (c29ca8a)
+     - engine sign-off, run C (c9cb583)
    * - top grid, engines as blocks
      - 2.5%
      - 1.28%
      - 1.21%
-     - top power and IR with the engine's view as a block, run A (c29ca8a)
+     - top power and IR with the engine's view as a block, run C (c9cb583)
    * - both levels
      - 3%
      - 1.52%
      - 1.44%
-     - ``make check-ir-split`` on run A's build
+     - ``make check-ir-split``, run C
 
-The top's power in that run is 381 mW at TT on the workload, each engine
-counted at the 46.6 mW of its own sign-off run. Run A is the single ``make
-signoff`` of the README, on the present grid and layout.
+The top's power in that run is 381.0 mW at TT on the workload, each engine
+counted at the 46.6 mW of its own sign-off run; with the revisions' engines
+it is 381.2 mW (eco1) and 381.3 mW (eco2), and the drop the same to 0.01%
+(block-view runs of run B). Run C is the single ``make signoff`` of the
+README, on the present grid and layout.
 
 The engine's L-shaped view
 ==========================
@@ -403,7 +406,7 @@ the top. The eight engines are placed as below, and the notches of rows 0
 and 1 and of rows 2 and 3 face each other across the channel between the
 rows, forming pocket A (group A, engines 0 to 3) and pocket B (group B,
 engines 4 to 7). The channels between engines are 9.72 um wide
-(``make check-channels`` on run A's build).
+(``make check-channels``, run C).
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +548,7 @@ of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance wher
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain
 was simulated on the final netlists of both levels (``make check-scan-engine``
-and ``check-scan-top`` on run A's build, and on each revision's engine).
+and ``check-scan-top`` in run C, and on each revision's engine).
 
 Revisions
 =========
@@ -559,15 +562,16 @@ Revisions
      - state
    * - base
      - as released, without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (run A); top SIGNOFF OPEN on its ``tool:`` rows alone
+     - engine SIGNOFF PASS (run C); top SIGNOFF OPEN on its ``tool:`` rows alone (run C)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (133 cells added, none moved); top not run whole
+     - engine SIGNOFF PASS (133 cells added, none moved; run B, and with
+       the release bars); top not run whole on the present layout
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - engine SIGNOFF PASS (154 cells added on eco1, none moved); top not
-       run whole
+     - engine SIGNOFF PASS (154 cells added on eco1, none moved; run B, and
+       with the release bars); top not run whole on the present layout
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -604,10 +608,10 @@ each with a check of the project that stands in for it.
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power
        from it. The run with the engine's view as a block stands in and
-       passes (381 mW, 1.28% on VDD and 1.21% on VSS, run A).
+       passes (381.0 mW, 1.28% on VDD and 1.21% on VSS, run C).
    * - ``rxe_top*-block:macros:overlap``
      - ``tool:`` With the block view the macros check judges each engine by
-       its bounding box, which holds the top's cells in the notch (855,279
+       its bounding box, which holds the top's cells in the notch (855,299
        overlaps, every one a top cell in a notch). Its other items pass:
        placement inside the die and on the grid, the engine's supply pins,
        and the agreement of its LEF, Liberty and model.
@@ -616,14 +620,13 @@ each with a check of the project that stands in for it.
      - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
        the RTL does, and the port-skew check takes that engine's clock pin as
        their port register, without the engine's own insertion of 145 to 180
-       ps at SS (0.18465 ns against 0.0588 ns at SS). The project's clock
-       check finds the engines' registers 19.1 ps before the top's mean at
-       SS, within the 30 ps allowed.
-   * - ``clocks-top``
-     - The ring clock's latest arrival at the top is 592.8 ps at SS against
-       the specification's 588 ps; the core clock's is 546.0 ps.
+       ps at SS (0.18406 ns against 0.0588 ns at SS, run C). The project's
+       clock check finds the engines' registers 19.8 ps before the top's mean
+       at SS, within the 30 ps allowed.
    * - whole sign-off of the tops of eco1 and eco2
-     - Not run. Both revisions' engines pass their whole runs, and the top
-       of eco1 passed the timing checks with its engine's views
-       (``--only timing``). Their DRC, LVS and the rest follow in a later
-       run.
+     - Not run on the present layout. Both revisions' engines pass their
+       whole runs and the release bars, and the block-view runs of both
+       tops pass power and IR (run B). Their whole runs in run B were
+       stopped when the base top, whose layout they share, failed on slew;
+       the fix (commit c9cb583) changed 17 cells of the top, and the base
+       top's whole run on it is run C.

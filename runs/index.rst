@@ -211,3 +211,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,208 cells
      - the top's data slew
+   * - 2026-12-21 c9cb583
+     - engine and top
+     - make signoff (run C)
+     - +96.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 62,208 cells
+     - runs B and C (engine PASS, top OPEN on ``tool:`` rows)

@@ -60,15 +60,15 @@ rxe_top-ring,bench_cycles,10806
 rxe_top-ring,bench_measure_end_ns,11976
 rxe_top-ring,bench_measure_start_ns,8448
 rxe_top-ring,bench_throughput_mseg_s,1305
-rxe_top-ring,cell_area_um2,10513.8
+rxe_top-ring,cell_area_um2,10535.6
 rxe_top-ring,core_area_um2,260347
 rxe_top-ring,die_area_um2,262685
 rxe_top-ring,excepted_endpoints,292
 rxe_top-ring,exceptions,18
-rxe_top-ring,hold_slack_ns,0.004721
+rxe_top-ring,hold_slack_ns,0.003623
 rxe_top-ring,max_delays_ns,9.176
 rxe_top-ring,period_ns,1.176
-rxe_top-ring,setup_slack_ns,0.11218
+rxe_top-ring,setup_slack_ns,0.096179
 rxe_top-ring,synth_cells,31276
 rxe_top-ring,timed_endpoints,80340
-rxe_top-ring,wire_length_um,1.43177e+06
+rxe_top-ring,wire_length_um,1.44369e+06

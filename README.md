@@ -16,91 +16,107 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Release 1.0 is commit e240c5a with this README. Not every level and revision
-signs off (below). The RTL of the base is frozen at commit f994c14 (specification, section RTL freeze), and each revision is a patch in
-`eco/` that make applies to a copy of it.
+Release 1.0 is commit e240c5a. Release 1.1 is the commit of this README: the
+base top relaid with two fixes found by this round's runs (the ring clock's
+tree, record 2026-12-21-ring-clock; slew on the routed top, record
+2026-12-21-top-slew). The engine and both revisions are unchanged since 1.0.
+The RTL of the base is frozen at commit f994c14 (specification, section RTL
+freeze), and each revision is a patch in `eco/` that make applies to a copy
+of it.
 
-- **Engine, base: SIGNOFF PASS** in run A (28 checks passed, the rest not
-  applicable), and again with the release bars (`signoff run
-  signoff/rxe_engine.toml --release`, main build, commit e1f4f6a).
-- **Engine, eco1 and eco2: SIGNOFF PASS** in runs R (29 checks each). Each is
-  an ECO on the routed engine that keeps its pins, outline and clock tree
+- **Engine, base: SIGNOFF PASS** in run C (28 checks passed, the rest not
+  applicable) and in run B; with the release bars (`--release`) PASS in the
+  main build at commit e1f4f6a, whose engine equals this one.
+- **Engine, eco1 and eco2: SIGNOFF PASS** in run B (29 checks each), and
+  PASS with the release bars on run B's build (30 checks each). Each is an
+  ECO on the routed engine that keeps its pins, outline and clock tree
   (frozen check, 0 changes), adds 133 and 154 cells and moves none, and is
   proved equal to its resynthesized RTL and to the RTL. The engine's LEF is
   byte for byte the base's, so the top is not laid out again.
-- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (`signoff run signoff/rxe_top.toml`, whole, on run A's build with its clone moved to commit e4fb15a, whose layouts equal c29ca8a's, after run A's own top run was killed; 25 checks passed, power, IR and port skew open on their rows). Its block-view run passes power (381 mW) and IR (1.28% VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
-- **Tops of eco1 and eco2: not signed off.** Their whole runs were not made in
-  this session, since each top run needs most of the machine's memory. The
-  top of eco1 was run with `--only timing,levels,goals`: setup +112.2 ps at
-  SS, hold +4.7 ps, electrical, sdc, constraints and levels pass, clocks open
-  on the `tool:` rows alone (goals had no figures to judge in that partial
-  run).
-- **Own checks:** all pass on run A's build but the clock check of the top, whose ring clock arrives at 592.8 ps against 588 ps (listed in `signoff/pending`): scan shift through every chain of both levels, flat timing (func +58.7 ps setup at SS, +5.7 ps hold at FF), utilization, channels, SLVT share, the engine's clock tree, IR split and the reserves for the ECOs.
-- The release runs (`--release`) of the two revisions' engines were started
-  and stopped unfinished to free memory for the top; those of the three tops
-  were not made. Each fails while a row is open, which the tops have.
+- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** in run C (25
+  checks passed; power, IR and port skew open on their rows; DRC, LVS,
+  routing, electrical, slack, equivalence and the RTL check pass). Setup
+  +96.2 ps at SS and hold +3.6 ps at FF in functional mode, shift setup
+  +511.5 ps. Its block-view run passes power (381.0 mW) and IR (1.28% VDD,
+  1.21% VSS), and leaves macros open on the overlap row alone.
+- **Tops of eco1 and eco2: not signed off.** Their whole runs were started
+  in run B and stopped when the base top, whose layout they share, failed
+  there on slew; the call with the fix (run C) ran the base alone, since
+  each top run takes about an hour and a half with most of the memory. In
+  run B their block-view runs passed power (381.2 and 381.3 mW) and IR
+  (1.28% VDD, 1.21% VSS each), with macros open on the overlap row alone.
+  Earlier, the top of eco1 passed `--only timing` (commit e1f4f6a, before
+  both fixes).
+- **Own checks: all ten pass** in run C (`make checks`): scan shift through
+  every chain of both levels, flat timing (func +58.7 ps setup at SS, +5.1
+  ps hold at FF), utilization, channels, SLVT share, both clock trees (the
+  top's ring clock now 532.1 ps at SS against 588), IR split and the
+  reserves for the ECOs.
+- Release runs (`--release`): engine base, eco1 and eco2 PASS; the three
+  tops were not run with the release bars, which allow no open row, so each
+  would fail while its `tool:` rows stand.
 
-Figures below name the run and commit that produced them. "run A" is the
+Figures below name the run and commit that produced them. "Run C" is the
 single `make signoff SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a
-fresh clone of commit c29ca8a with an empty build folder; "run R" are the
-revisions' whole engine runs in the main build at commit 3bebd4e, whose RTL
-and layouts later commits leave unchanged. Run A itself gave the engine
-SIGNOFF PASS, but its top run was ended by the kernel when the machine's
-memory ran out with other runs beside it, and its own checks lacked the top's
-final netlist, which make signoff now builds (record 2026-12-20-closure). A
-make signoff of all three revisions in one call has not been run. The run
-records are in [runs/](runs/index.rst).
+fresh clone of commit c9cb583 with an empty build folder (2 h 20 min, record
+2026-12-21-signoff). "Run B" is `make signoff SIGNOFF_OPTIONS=--record` of
+all three revisions in a fresh clone of commit 2f8d99b, stopped after 2 h 36
+min when its base top failed the electrical check; its engine runs and
+block-view runs finished. No make signoff of all three revisions has run to
+its end: the three top runs alone take some four and a half hours one after
+the other. The run records are in [runs/](runs/index.rst).
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
-| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | base: run A; revisions: runs R |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not run whole | not run whole | base: top run on run A's build |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, runs A and R |
-| engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, runs A and R |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +112.2 ps SS, hold +4.7 ps FF (func); shift +503.0 ps | +112.2, +4.7 (`--only timing`) | not run | top sign-off slack, run A's build; eco1 in the main build, e1f4f6a |
-| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +299.4 ps (RST decision +310.5) | +285.2 (+303.9) | +298.9 (+237.4) | `make check-eco-room` on each final engine, e1f4f6a |
-| ECO size against its start | at most 300 cells added or moved per engine | | 133 added, 0 moved | 154 added, 0 moved | frozen and goals checks, runs R |
-| engine frozen items | pins, outline, clock tree kept | | 0 changes, new flops on existing leaves | 0 changes, new flops on existing leaves | frozen check, runs R |
-| equivalence | final netlist equal to the RTL | engine and top proved | 4,050 registers, 856 macro inputs proved | 4,061 registers, 856 macro inputs proved | equiv and rtl checks, runs A and R |
-| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, runs A and R |
-| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS (381 mW); with the engine's, 1.52% and 1.44% | | | block-view run of run A; `make check-ir-split` |
-| engine utilization over the L | 47% | 49.35% routed | | | `make check-utilization`, run A's build |
-| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,023 and 262,686 um2 | same | same | goals check |
-| channels between engines | at most 12 um | 9.72 um | | | `make check-channels`, run A's build |
-| SLVT share | at most 25% of cells | 3.8% engine, 4.8% top, 4.0% in all | | | `make check-slvt`, run A's build |
-| clock skew within a level | 58.8 ps | engine 28.9 ps, top 46.6 ps (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run A's build |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 219.4 ps; top clk_core 546.0 ps, clk_ring 592.8 ps (open); engines' registers 19.3 ps before the top's mean | | | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | engine chain 0 947 flops | engine chain 0 958 flops | `make check-scan-engine`, `check-scan-top` |
-| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.26% | 99.8% / 99.5% | 99.8% / 99.5% | sign-off coverage, runs A and R |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | 100% / 95% | 100% / 95% | sign-off mutants, runs A and R |
-| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | 22 of 22 | 24 of 24 | sign-off gatesim, runs A and R |
+| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | base: run C; revisions: run B |
+| engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | base: main build, e1f4f6a; revisions: run B's build, 2f8d99b |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not run whole | not run whole | base: run C |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, runs C and B |
+| engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, runs C and B |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +96.2 ps SS, hold +3.6 ps FF (func); shift +511.5 ps | not run | not run | top sign-off slack, run C |
+| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +299.4 ps (RST decision +310.5) | +285.2 (+303.9) | +298.9 (+237.4) | `make check-eco-room` on each final engine: base in run C, revisions at e1f4f6a |
+| ECO size against its start | at most 300 cells added or moved per engine | | 133 added, 0 moved | 154 added, 0 moved | frozen and goals checks, run B |
+| engine frozen items | pins, outline, clock tree kept | | 0 changes, new flops on existing leaves | 0 changes, new flops on existing leaves | frozen check, run B |
+| equivalence | final netlist equal to the RTL | engine and top proved, every engine input of the top included | 4,050 registers, 856 macro inputs proved | 4,061 registers, 856 macro inputs proved | equiv and rtl checks, runs C and B |
+| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, runs C and B |
+| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS (381.0 mW); with the engine's, 1.52% and 1.44% | 1.28%, 1.21% (381.2 mW) | 1.28%, 1.21% (381.3 mW) | block-view runs: base in run C, revisions in run B; `make check-ir-split`, run C |
+| engine utilization over the L | 47% | 49.35% routed | | | `make check-utilization`, run C |
+| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,023 and 262,686 um2 | same | same | goals check, runs C and B |
+| channels between engines | at most 12 um | 9.72 um | | | `make check-channels`, run C |
+| SLVT share | at most 25% of cells | 3.8% engine, 4.9% top, 4.0% in all | | | `make check-slvt`, run C |
+| clock skew within a level | 58.8 ps | engine 28.9 ps, top 49.7 ps (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run C |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 219.4 ps; top clk_core 547.9 ps, clk_ring 532.1 ps; engines' registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean | | | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | engine chain 0 947 flops | engine chain 0 958 flops | `make check-scan-engine`, `check-scan-top`, run C; revisions' counts from their chain files, run B's build |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.26% | 99.8% / 99.5% | 99.8% / 99.5% | sign-off coverage, runs C and B |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | 100% / 95% | 100% / 95% | sign-off mutants, runs C and B |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | 22 of 22 | 24 of 24 | sign-off gatesim, runs C and B |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
-| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 61,754 routed | 22,462 routed | 22,546 routed | synthesis and layout |
+| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,208 routed | 22,462 routed | 22,546 routed | synthesis and layout, runs C and B |
 
 Closed: specification, interface, review tables of the plan and of the
 revisions, reference model, Murphi models, RTL (frozen), testbench,
 constraints for both modes and levels, synthesis, scan with the top's flops at
-the tail of each chain, clock trees, routing, GDS and hand-off views of both
-levels and all three revisions, the engine's sign-off in every revision, the
-revisions as scripted ECOs with their patches, CI in 12 minutes, and the own
-checks but one.
+the tail of each chain, clock trees (the top's ring clock within its
+insertion since commit 3066eae), routing with a repair on the routed top for
+slew, GDS and hand-off views of both levels and all three revisions, the
+engine's sign-off in every revision with and without the release bars, the
+revisions as scripted ECOs with their patches, CI, and all ten own checks.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 - `tool:` rows of the top, where the sign-off command cannot serve the
   L-shaped engine: power and IR stop on the engine's ring view and run with
-  the block view instead (381 mW, 1.28% and 1.21%); with the block view the
-  macros check counts the top's notch cells as overlaps (855,279), while its
+  the block view instead (381.0 mW, 1.28% and 1.21%); with the block view the
+  macros check counts the top's notch cells as overlaps (855,299, run C), while its
   other items pass; port skew takes the first engine's clock pin, which the
   `scan_in` ports feed as the RTL does, as a port register without the
   engine's insertion, and `make check-clocks-top` stands in (engines'
-  registers 19.3 ps before the top's mean). The top checks that rest on the
+  registers 19.8 ps before the top's mean). The top checks that rest on the
   block view are power, IR, the IR split and the macros items; the whole
   run's placement and routing checks and `make check-floorplan` judge the
   notch cells against the L.
-- `clocks-top`: the top's ring clock arrives 4.8 ps past the specification's
-  588 ps at SS.
-- The whole sign-off runs of the eco1 and eco2 tops, and the release runs of
-  the revisions and tops.
+- The whole sign-off runs of the eco1 and eco2 tops on the present layout,
+  a make signoff of all three revisions run to its end, and the tops' runs
+  with the release bars.
 
 Listed weaknesses: the crossing race C2 (ring reset as the core answers) is
 tested but was never seen to fail, even without its fix; mutant survivors that
@@ -118,7 +134,7 @@ missed by 191 ps at that point.
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (10.4 minutes in a clean clone with an empty HOME, commit 091a7e2) |
-| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/`, the block-view runs of each top, the own checks of each revision, and every verdict at the end (`SIGNOFF_REVISIONS=base` for the base alone, `SIGNOFF_OPTIONS=--record` to renew `runs/signoff.csv`) |
+| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and some 6 h for all three revisions (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make engine` | engine floorplan to detailed placement, one database and DEF per stage in `build/engine/` |
