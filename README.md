@@ -16,8 +16,8 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Release 1.0 is commit e240c5a. Release 1.1 is the commit of this README: the
-base top relaid with two fixes found by this round's runs (the ring clock's
+Release 1.0 is commit e240c5a. Release 1.1 is commit f9d8ac1 with this
+README: the base top relaid with two fixes found by this round's runs (the ring clock's
 tree, record 2026-12-21-ring-clock; slew on the routed top, record
 2026-12-21-top-slew). The engine and both revisions are unchanged since 1.0.
 The RTL of the base is frozen at commit f994c14 (specification, section RTL
@@ -127,7 +127,10 @@ tied high, and a redundant return flag that needs metastability to matter);
 the mutant draw puts few mutants in the revisions' new logic (none in eco1's,
 one in eco2's, caught); the engine flow under OpenROAD itself stops at its
 second global route on congestion beside the descriptor pins, with setup
-missed by 191 ps at that point.
+missed by 191 ps at that point; the sign-off's timer reads slews on long
+routed nets of the top up to some 15% above the flow's, and the routed
+repair keeps 15% in hand, so the worst data slew at SS is 0.3133 ns against
+0.32 ns (run C); the top's hold at FF is +3.6 ps.
 
 ## Use
 
