@@ -38,7 +38,7 @@ of its own. ``make handoff-base`` writes the base alone.
      - the routed top with the engine's layout in each of its instances and
        the SRAMs as empty cells
      - GDS stream of the top's DEF with the cells' and the engine's GDS
-     - 292.9
+     - 298.8
    * - ``rxe_top.lef``
      - abstract of the whole top, CLASS BLOCK, M1 to M9 blocked over the die
      - ``write_abstract_lef``
@@ -52,15 +52,15 @@ of its own. ``make handoff-base`` writes the base alone.
      - routed netlist of the top, with the engines as instances of
        ``rxe_engine``
      - ``write_verilog``
-     - 8.5
+     - 8.6
    * - ``rxe_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's own wires
      - ``extract_parasitics``
-     - 168.6 each
+     - 182.3 each
    * - ``rxe_top_func.sdc``, ``rxe_top_shift.sdc``
      - constraints of each mode on the routed top
      - OpenSTA ``write_sdc``
-     - 0.48, 0.45
+     - 0.47, 0.48
    * - ``rxe_top.chains``
      - scan chains in shift order, one flop or engine a line
      - chain trace of the final stage
@@ -94,7 +94,9 @@ of its own. ``make handoff-base`` writes the base alone.
      - chain trace of the final stage
      - 0.18
 
-The sizes are those of ``make handoff-base`` at commit e38cce5. The kit has
+The top's sizes are those of ``make handoff`` in the main build at commit
+640c0ee (the layout of run C), and the engine's those of ``make
+handoff-base`` at commit e38cce5, whose engine is the same. The kit has
 one set of extraction rules, so the three SPEF files of a level hold the same
 extraction and differ only in name. Each timing model was written in a
 session with its corner alone, since a second corner would lend the model its
@@ -210,16 +212,16 @@ Clocks and resets
      - 1.176 ns (850 MHz)
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 427 to 524 ps at SS and 269 to 325 ps at FF.
+       top's model 428 to 520 ps at SS and 268 to 341 ps at FF.
    * - ``clk_ring``
      - 8.0 ns (125 MHz), asynchronous to ``clk_core``
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 427 to 486 ps at SS and 270 to 316 ps at FF.
+       top's model 441 to 533 ps at SS and 282 to 342 ps at FF.
 
 The insertion figures are the models' minimum and maximum clock tree paths at
-their smallest input slew (``make handoff-base``, commit e38cce5, before the
-top was relaid; see "Views"). The latest register clock in the whole block,
+their smallest input slew (``make handoff`` in the main build at commit
+640c0ee, the layout of run C). The latest register clock in the whole block,
 the engines' registers included, is 547.9 ps on ``clk_core`` and 532.1 ps on
 ``clk_ring`` at SS against the specification's 588 ps, with the engines'
 registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean
