@@ -98,7 +98,8 @@ revisions, reference model, Murphi models, RTL (frozen), testbench,
 constraints for both modes and levels, synthesis, scan with the top's flops at
 the tail of each chain, clock trees (the top's ring clock within its
 insertion since commit 3066eae), routing with a repair on the routed top for
-slew, GDS and hand-off views of both levels and all three revisions, the
+slew, GDS and hand-off views of both levels and all three revisions (`make
+handoff` in the main build at 640c0ee: 12 files for each level and revision), the
 engine's sign-off in every revision with and without the release bars, the
 revisions as scripted ECOs with their patches, CI, and all ten own checks.
 
