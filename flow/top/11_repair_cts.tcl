@@ -3,14 +3,8 @@ source $::env(FLOW_DIR)/top/corners.tcl
 estimate_parasitics -placement
 read_constraints
 
-# slew and load behind the tree
-repair_design
-
-# The functional constraints hold the scan enable at 0, which leaves its tree
-# without slews, so its nets are repaired once more with the enable free.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# slew and load behind the tree, in both modes
+repair_design_both_modes
 
 repair_timing -setup -setup_margin 15
 

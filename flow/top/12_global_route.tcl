@@ -14,13 +14,7 @@ read_constraints
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 global_route -start_incremental
-repair_design
-
-# The functional constraints hold the scan enable at 0, which leaves its tree
-# without slews, so its nets are repaired once more with the enable free.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+repair_design_both_modes
 repair_timing -setup -setup_margin 10
 source $::env(FLOW_DIR)/top/detours.tcl
 lead_round

@@ -9,15 +9,7 @@ source $::env(FLOW_DIR)/top/corners.tcl
 # slew limit kept in hand, in both modes, and only the nets of the cells that
 # the repair adds, resizes or moves are routed again. Every other wire and
 # cell, the clock trees among them, stays as it is.
-set rules $platform/rcx_patterns.rules
 set slew_margin 15
-proc read_extracted {} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::env(STAGE_OUT).spef
-  read_spef -corner slow $::env(STAGE_OUT).spef
-  read_spef -corner fast $::env(STAGE_OUT).spef
-  read_constraints
-}
 read_extracted
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
@@ -28,10 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $slew_margin
-set_case_analysis 0 [get_ports scan_en]
+repair_design_both_modes -slew_margin $slew_margin
 detailed_placement
 
 # the nets of the cells that are new, resized or moved lose their wires
@@ -60,20 +49,7 @@ foreach net [$block getNets] {
   lappend kept $net
 }
 foreach net $kept { $net setDoNotTouch 1 }
-set drc_report $::env(STAGE_OUT).drc.rpt
-proc route {} {
-  detailed_route -output_drc $::drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-    {*}$::env(ROUTE_OPTIONS)
-  set report [open $::drc_report]
-  set markers [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  puts "router markers left: $markers"
-  return $markers
-}
-set markers [route]
-for {set call 1} {$markers > 0 && $call < 4} {incr call} {
-  set markers [route]
-}
+set markers [route_until_clean $::env(STAGE_OUT).drc.rpt]
 foreach net $kept { $net setDoNotTouch 0 }
 
 read_extracted

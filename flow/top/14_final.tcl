@@ -14,13 +14,8 @@ check_placement -verbose
 # router's patches
 source $::env(FLOW_DIR)/common/save.tcl
 
-# parasitics of the routed wires. The kit has one set of extraction rules,
-# so the one file serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_OUT).spef
-read_spef -corner slow $::env(STAGE_OUT).spef
-read_spef -corner fast $::env(STAGE_OUT).spef
-read_constraints
+# parasitics of the routed wires
+read_extracted
 write_sdc $::env(STAGE_OUT).sdc
 
 report_clock_skew

@@ -32,6 +32,43 @@ proc read_constraints {} {
   set_max_transition 60 -clock_path [all_clocks]
 }
 
+# Slew and load are repaired, and then once more with scan_en free: the
+# functional constraints hold the enable at 0, which leaves its tree without
+# slews.
+proc repair_design_both_modes {args} {
+  repair_design {*}$args
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Parasitics of the routed wires, written to the stage's SPEF and read at
+# both corners. The kit has one set of extraction rules, so the one file
+# serves both.
+proc read_extracted {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(STAGE_OUT).spef
+  read_spef -corner slow $::env(STAGE_OUT).spef
+  read_spef -corner fast $::env(STAGE_OUT).spef
+  read_constraints
+}
+
+# The router ends a call where its count of markers falls slowly, and a
+# further call goes on from there, so it is called again while markers are
+# left, three more times at most. The markers left are returned.
+proc route_until_clean {drc_report} {
+  for {set call 0} {$call < 4} {incr call} {
+    detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
+      {*}$::env(ROUTE_OPTIONS)
+    set report [open $drc_report]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "router markers left: $markers"
+    if {!$markers} break
+  }
+  return $markers
+}
+
 # Hold is repaired with scan_en free, so that the shift paths from each QN to
 # the next SI get their hold buffers too. Most of these need one delay cell,
 # and the kit's delay cells are barred with the other weak cells.
