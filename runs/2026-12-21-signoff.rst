@@ -103,6 +103,11 @@ Run C: the base, commit c9cb583
        timing, utilization, channels, SLVT, both clock trees, IR split,
        the reserves for the ECOs)
 
+A later commit folded the top stages' repeated scan-enable repair,
+extraction read and router loop into procedures (commit after fdb5715); the
+top rebuilt from its tree stage in the main build gives every stage's DEF, the
+SPEF and the netlist byte for byte as in run C.
+
 Memory peaked at 43.9 GB, when the own checks' flat timing ran beside the
 top's timing checks.
 
