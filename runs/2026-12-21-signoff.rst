@@ -104,7 +104,7 @@ Run C: the base, commit c9cb583
        the reserves for the ECOs)
 
 A later commit folded the top stages' repeated scan-enable repair,
-extraction read and router loop into procedures (commit after fdb5715); the
+extraction read and router loop into procedures (commit 8cdebcb); the
 top rebuilt from its tree stage in the main build gives every stage's DEF, the
 SPEF and the netlist byte for byte as in run C.
 

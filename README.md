@@ -64,7 +64,9 @@ all three revisions in a fresh clone of commit 2f8d99b, stopped after 2 h 36
 min when its base top failed the electrical check; its engine runs and
 block-view runs finished. No make signoff of all three revisions has run to
 its end: the three top runs alone take some four and a half hours one after
-the other. The run records are in [runs/](runs/index.rst).
+the other. Later commits change no layout: the top rebuilt at commit 8cdebcb
+gives every stage's DEF, the SPEF and the netlist byte for byte as in run C.
+The run records are in [runs/](runs/index.rst).
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
