@@ -141,6 +141,7 @@ repair keeps 15% in hand, so the worst data slew at SS is 0.3133 ns against
 | --- | --- |
 | `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (10.8 minutes in a clean clone with an empty HOME, commit f9d8ac1) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and some 6 h for all three revisions (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
+| `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
 | `make engine` | engine floorplan to detailed placement, one database and DEF per stage in `build/engine/` |
