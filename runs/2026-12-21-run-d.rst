@@ -39,15 +39,103 @@ Parts and verdicts
    * - own checks, base (beside the top)
      - to 08:06
      - checks passed: 10, the same figures as run C
+   * - own checks, eco1 and eco2 (beside the tops)
+     - 08:06 to 08:30 and 08:30 to 08:54
+     - checks passed: 10 for each revision
    * - top of eco1, whole (10 cores)
-     - from 08:04
-     - running when this record was written
-   * - own checks, eco1 and eco2
-     - from 08:06
-     - running when this record was written
+     - 08:04 to 09:44, 100 min
+     - SIGNOFF FAIL on the frozen check alone, which stopped with "frozen.start
+       is the final layout itself" (see below); 25 passed; open only on the
+       ``tool:`` rows of the base: power, IR, clocks (port skew, 0.18407 ns
+       at SS). Timing as the base's to the last digit: setup +96.2 ps at SS,
+       hold +3.6 ps at FF, shift setup +511.5 ps; electrical worst slew
+       0.3133 ns; equivalence with the revision's resynthesized top and the
+       RTL check against its RTL, 424 of 424 outputs and 17,611 of 17,611
+       registers each; gatesim 22 of 22; coverage 99.86% lines, 99.64%
+       branches; mutants 93.3% / 90%; DRC, LVS, routing and grid pass
    * - top of eco2, whole (10 cores)
-     - 
-     - waiting for its turn when this record was written
+     - from 09:44
+     - running when this record was written
+
+The frozen check of the revisions' tops
+=======================================
+
+A revision changes only the engine, whose LEF stays the base's byte for
+byte, so each revision's top is the base's routed top with the revision's
+engine views and GDS (Sheratan-RXE specification, section "Later
+changes"). Its configuration keeps the base's routed DEF as the final
+layout, and its ``[frozen]`` table starts from that same layout and keeps
+netlist, placement, pins, pin order, outline and clock tree, as the
+revision's sign-off asks. The sign-off's frozen check stops on a start that
+is the final layout itself and compares nothing. This is the first whole
+run of a revision's top: the earlier one ran ``--only timing``.
+
+A copy of the DEF under another name as the final layout gives the same
+stop (``--only frozen`` in the main build), so the check compares content,
+not names; a layout written with a changed byte only to pass would change
+the design for the tool's sake, and was not made. The item is now a
+``tool:`` row in the pending list (commit cfc0d60), and the revision's make
+stands in: its views step stops unless the revision engine's LEF is the
+base's byte for byte (``cmp``, which was seen to fail on a LEF with one
+changed size figure). ``signoff run signoff/rxe_top_eco1.toml --only
+frozen`` with the row gives ``SIGNOFF PARTIAL ... open: frozen``. Run D was
+started before the row existed, so its whole runs of the revisions' tops
+end in FAIL on this item; no whole run with the row has been made.
+
+Own checks of each revision
+===========================
+
+``make checks`` of each revision (``checks-eco1``, ``checks-eco2``) runs on
+the revision's engine and the base's top. From their logs in run D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - base
+     - eco1
+     - eco2
+   * - flat timing, func: setup at SS, hold at FF (ps)
+     - +58.7, +5.1
+     - +56.6, +5.1
+     - +60.1, +5.1
+   * - flat timing, shift: setup at SS (ps)
+     - +254.9
+     - +244.6
+     - +239.1
+   * - S4: compare register to segment_update (ps, at least 100)
+     - +299.4
+     - +285.2
+     - +298.9
+   * - S4: RST decision to the fields it sets (ps, at least 100)
+     - +310.5
+     - +303.9
+     - +237.4
+   * - engine clk_core at SS: sinks, latest (ps), skew (ps)
+     - 3,766, 219.4, 28.9
+     - 3,775, 219.5, 28.5
+     - 3,786, 219.7, 28.6
+   * - top clk_core at SS, all sinks: count, latest (ps)
+     - 47,571, 547.9
+     - 47,643, 547.9
+     - 47,731, 547.9
+   * - top clk_ring at SS, latest (ps, at most 588)
+     - 532.1
+     - 532.1
+     - 532.1
+   * - engine utilization over the L
+     - 49.35%
+     - 49.40%
+     - 49.44%
+   * - scan: engine chain 0, top chain 0 (flops)
+     - 938, 11,867
+     - 947, 11,939
+     - 958, 12,027
+   * - IR split, top and engine (VDD, VSS, limit 3%)
+     - 1.522%, 1.440%
+     - 1.523%, 1.441%
+     - 1.523%, 1.441%
 
 The excerpts of each report are in ``runs/excerpts/`` (``make
 signoff-excerpts``), one file for each configuration.
