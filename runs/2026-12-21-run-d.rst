@@ -4,7 +4,10 @@ Run D: make signoff of all three revisions, commit 1666721
 
 ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit
 1666721 with an empty build folder and the sign-off's shared files beside
-the clone, started at 05:29 in the background and alone on the machine.
+the clone, started at 05:29 in the background and alone on the machine. It ended at
+11:28 (5 h 59 min) with exit status 2, since the revisions' tops failed;
+its peak resident set was 32.4 GB for one process and memory in use peaked
+at 43.0 GB of 47.
 ``/usr/bin/time`` and a memory sample every 30 s were kept beside the call
 (outside the project). The layouts are those of run C: the base top's
 sign-off figures below are run C's to the last digit.
@@ -54,8 +57,13 @@ Parts and verdicts
        registers each; gatesim 22 of 22; coverage 99.86% lines, 99.64%
        branches; mutants 93.3% / 90%; DRC, LVS, routing and grid pass
    * - top of eco2, whole (10 cores)
-     - from 09:44
-     - running when this record was written
+     - 09:44 to 11:28, 104 min
+     - SIGNOFF FAIL on the frozen check alone, as eco1's; 25 passed; open
+       only on the base's ``tool:`` rows (port skew 0.18407 ns at SS). The
+       base's timing to the last digit; equivalence and the RTL check 424
+       of 424 outputs and 17,611 of 17,611 registers each; gatesim 24 of
+       24; coverage 99.87% lines, 99.66% branches; mutants 93.3% / 90%;
+       DRC, LVS, routing and grid pass
 
 The frozen check of the revisions' tops
 =======================================
@@ -136,6 +144,38 @@ the revision's engine and the base's top. From their logs in run D:
      - 1.522%, 1.440%
      - 1.523%, 1.441%
      - 1.523%, 1.441%
+
+Its last lines:
+
+.. code-block:: text
+
+   rxe_engine: SIGNOFF PASS rxe_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   rxe_top: SIGNOFF OPEN rxe_top-ring (not signed off): 25 passed; open: power, ir, clocks; ...
+   rxe_top_block_view: SIGNOFF PARTIAL rxe_top-block (not signed off): 2 passed; open: macros; ...
+   checks-base: checks passed: 10
+   rxe_engine_eco1: SIGNOFF PASS rxe_engine_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   rxe_top_eco1: SIGNOFF FAIL rxe_top_eco1-ring (not signed off): 25 passed; failed: frozen; open: power, ir, clocks; ...
+   rxe_top_eco1_block_view: SIGNOFF PARTIAL rxe_top_eco1-block (not signed off): 2 passed; open: macros; ...
+   checks-eco1: checks passed: 10
+   rxe_engine_eco2: SIGNOFF PASS rxe_engine_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   rxe_top_eco2: SIGNOFF FAIL rxe_top_eco2-ring (not signed off): 25 passed; failed: frozen; open: power, ir, clocks; ...
+   rxe_top_eco2_block_view: SIGNOFF PARTIAL rxe_top_eco2-block (not signed off): 2 passed; open: macros; ...
+   checks-eco2: checks passed: 10
+
+Release bars on the engines
+===========================
+
+``signoff run signoff/NAME.toml -j 4 --release`` in run D's build, at low
+priority beside the eco2 top: rxe_engine SIGNOFF PASS (29 passed, 09:53 to
+10:28) and rxe_engine_eco1 SIGNOFF PASS (30 passed, 10:28 to 11:06); the
+eco2 engine's was still running when this record was written (its PASS on
+run B's build stands). The tops were not run with the release bars.
+
+CI
+==
+
+``.ci/run`` in a fresh clone of commit 14663fd with an empty HOME, at low
+priority beside the eco1 top: 12 of 12 steps passed in 10 min 4 s.
 
 The excerpts of each report are in ``runs/excerpts/`` (``make
 signoff-excerpts``), one file for each configuration.

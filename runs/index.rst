@@ -221,3 +221,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,208 cells
      - runs B and C (engine PASS, top OPEN on ``tool:`` rows)
+   * - 2026-12-21 1666721
+     - engine, eco1, eco2
+     - make signoff of all revisions (run D)
+     - +64.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 22,369 to 22,546 cells
+     - run D (three engines PASS)
+   * - 2026-12-21 1666721
+     - top, eco1, eco2
+     - make signoff of all revisions (run D)
+     - +96.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 62,208 cells
+     - run D (base OPEN on ``tool:`` rows; revisions FAIL on frozen alone, now a ``tool:`` row)
