@@ -396,8 +396,10 @@ testbench's sustained workload.
 The top's power in that run is 381.0 mW at TT on the workload, each engine
 counted at the 46.6 mW of its own sign-off run; with the revisions' engines
 it is 381.2 mW (eco1) and 381.3 mW (eco2), and the drop the same to 0.01%
-(block-view runs of run B). Run C is the single ``make signoff`` of the
-README, on the present grid and layout.
+(block-view runs of run D, where ``make check-ir-split`` gives 1.52% and
+1.44% for the base, 1.52% and 1.44% for each revision). Runs C and D are
+``make signoff`` calls of the README on the present grid and layout, with
+the same figures for the base.
 
 The engine's L-shaped view
 ==========================
@@ -550,7 +552,8 @@ of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance wher
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain
 was simulated on the final netlists of both levels (``make check-scan-engine``
-and ``check-scan-top`` in run C, and on each revision's engine).
+and ``check-scan-top`` in runs C and D; for each revision in run D, with
+its engine inside the top).
 
 Revisions
 =========
@@ -564,16 +567,18 @@ Revisions
      - state
    * - base
      - as released, without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (run C); top SIGNOFF OPEN on its ``tool:`` rows alone (run C)
+     - engine SIGNOFF PASS (runs C and D); top SIGNOFF OPEN on its ``tool:`` rows alone (runs C and D)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (133 cells added, none moved; run B, and with
-       the release bars); top not run whole on the present layout
+     - engine SIGNOFF PASS (133 cells added, none moved; run D, and with
+       the release bars on run B's build); top SIGNOFF FAIL in run D on the
+       frozen check alone, now a ``tool:`` row (see open items), with every
+       other check as the base's
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - engine SIGNOFF PASS (154 cells added on eco1, none moved; run B, and
-       with the release bars); top not run whole on the present layout
+     - engine SIGNOFF PASS (154 cells added on eco1, none moved; run D, and
+       with the release bars on run B's build); top as eco1's in run D
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -625,10 +630,16 @@ each with a check of the project that stands in for it.
        ps at SS (0.18406 ns against 0.0588 ns at SS, run C). The project's
        clock check finds the engines' registers 19.8 ps before the top's mean
        at SS, within the 30 ps allowed.
-   * - whole sign-off of the tops of eco1 and eco2
-     - Not run on the present layout. Both revisions' engines pass their
-       whole runs and the release bars, and the block-view runs of both
-       tops pass power and IR (run B). Their whole runs in run B were
-       stopped when the base top, whose layout they share, failed on slew;
-       the fix (commit c9cb583) changed 17 cells of the top, and the base
-       top's whole run on it is run C.
+   * - ``rxe_top_eco*-ring:frozen:run``
+     - ``tool:`` A revision's top is the base's routed top, which is also the
+       start of its ``[frozen]`` table, and the frozen check stops on a
+       start that is the final layout itself (run D). The revision's make
+       stops unless its engine's LEF is the base's byte for byte, and the
+       revision's configuration reads the base's routed DEF and netlist, so
+       the top's netlist, placement, pins, outline and clock tree are the
+       base's.
+   * - whole sign-off of the tops of eco1 and eco2 with that row
+     - Not run yet. In run D each failed on the frozen check alone (the row
+       came after the run started); every other check passed or was open
+       on the base's ``tool:`` rows, with the base's timing to the last
+       digit. Runs with the release bars of the three tops were not made.

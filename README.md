@@ -16,84 +16,87 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Release 1.0 is commit e240c5a. Release 1.1 is commit f9d8ac1 with this
-README: the base top relaid with two fixes found by this round's runs (the ring clock's
-tree, record 2026-12-21-ring-clock; slew on the routed top, record
-2026-12-21-top-slew). The engine and both revisions are unchanged since 1.0.
-The RTL of the base is frozen at commit f994c14 (specification, section RTL
-freeze), and each revision is a patch in `eco/` that make applies to a copy
-of it.
+Release 1.0 is commit e240c5a. Release 1.1 is commit f9d8ac1: the base top
+relaid with two fixes (the ring clock's tree, record 2026-12-21-ring-clock;
+slew on the routed top, record 2026-12-21-top-slew). The engine and both
+revisions are unchanged since 1.0, and no layout has changed since 1.1: the
+later commits add run records, a pending row, a report excerpt target and
+documents. The RTL of the base is frozen at commit f994c14 (specification,
+section RTL freeze), and each revision is a patch in `eco/` that make
+applies to a copy of it.
 
-- **Engine, base: SIGNOFF PASS** in run C (28 checks passed, the rest not
-  applicable) and in run B; with the release bars (`--release`) PASS in the
-  main build at commit e1f4f6a, whose engine equals this one.
-- **Engine, eco1 and eco2: SIGNOFF PASS** in run B (29 checks each), and
-  PASS with the release bars on run B's build (30 checks each). Each is an
-  ECO on the routed engine that keeps its pins, outline and clock tree
-  (frozen check, 0 changes), adds 133 and 154 cells and moves none, and is
-  proved equal to its resynthesized RTL and to the RTL. The engine's LEF is
-  byte for byte the base's, so the top is not laid out again.
-- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** in run C (25
-  checks passed; power, IR and port skew open on their rows; DRC, LVS,
-  routing, electrical, slack, equivalence and the RTL check pass). Setup
-  +96.2 ps at SS and hold +3.6 ps at FF in functional mode, shift setup
-  +511.5 ps. Its block-view run passes power (381.0 mW) and IR (1.28% VDD,
-  1.21% VSS), and leaves macros open on the overlap row alone.
-- **Tops of eco1 and eco2: not signed off.** Their whole runs were started
-  in run B and stopped when the base top, whose layout they share, failed
-  there on slew; the call with the fix (run C) ran the base alone, since
-  each top run takes about an hour and a half with most of the memory. In
-  run B their block-view runs passed power (381.2 and 381.3 mW) and IR
-  (1.28% VDD, 1.21% VSS each), with macros open on the overlap row alone.
-  Earlier, the top of eco1 passed `--only timing` (commit e1f4f6a, before
-  both fixes).
-- **Own checks: all ten pass** in run C (`make checks`): scan shift through
-  every chain of both levels, flat timing (func +58.7 ps setup at SS, +5.1
-  ps hold at FF), utilization, channels, SLVT share, both clock trees (the
-  top's ring clock now 532.1 ps at SS against 588), IR split and the
-  reserves for the ECOs.
-- Release runs (`--release`): engine base, eco1 and eco2 PASS; the three
-  tops were not run with the release bars, which allow no open row, so each
-  would fail while its `tool:` rows stand.
+Run D, one `make signoff` of all three revisions in a fresh clone of commit
+1666721 with an empty build folder, ran to its end (05:29 to 11:28, 5 h 59 min, record
+2026-12-21-run-d). Its verdicts:
 
-Figures below name the run and commit that produced them. "Run C" is the
-single `make signoff SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a
-fresh clone of commit c9cb583 with an empty build folder (2 h 20 min, record
-2026-12-21-signoff). "Run B" is `make signoff SIGNOFF_OPTIONS=--record` of
-all three revisions in a fresh clone of commit 2f8d99b, stopped after 2 h 36
-min when its base top failed the electrical check; its engine runs and
-block-view runs finished. No make signoff of all three revisions has run to
-its end: the three top runs alone take some four and a half hours one after
-the other. Later commits change no layout: the top rebuilt at commit 8cdebcb
-gives every stage's DEF, the SPEF and the netlist byte for byte as in run C.
-The run records are in [runs/](runs/index.rst).
+- **Engine, base, eco1 and eco2: SIGNOFF PASS** (28, 29 and 29 checks
+  passed, the rest not applicable). Each revision is an ECO on the routed
+  engine that keeps its pins, outline and clock tree (frozen check, 5 of 5
+  items), adds 133 and 154 cells and moves none, and is proved equal to its
+  resynthesized RTL and to its RTL. The engine's LEF is byte for byte the
+  base's, so the top is not laid out again. With the release bars
+  (`--release`): PASS for the base (29 checks) and eco1 (30) on run D's
+  build after the call ended its engine runs, and for eco2 on run B's build
+  (30).
+- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (25 checks
+  passed; power, IR and port skew open on their rows; DRC, LVS, routing,
+  electrical, slack, equivalence and the RTL check pass), the same figures
+  as run C: setup +96.2 ps at SS and hold +3.6 ps at FF in functional mode,
+  shift setup +511.5 ps. Its block-view run passes power (381.0 mW) and IR
+  (1.28% VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
+- **Tops of eco1 and eco2: SIGNOFF FAIL, on the frozen check alone**, which
+  stopped with "frozen.start is the final layout itself": a revision's top
+  is the base's routed top, which is also the start its `[frozen]` table
+  names. This is a `tool:` row in the pending list since commit cfc0d60,
+  after run D started, and the revision's LEF comparison with the base's
+  stands in; with the row, the eco1 top's `--only frozen` gives open on
+  that row. Every other check is as the base's: 25 passed, open only on the
+  base's `tool:` rows, the same timing to the last digit, equivalence with
+  the revision's resynthesized top and the RTL check against its RTL
+  (17,611 registers, 424 outputs each). No whole run of these tops with the
+  row has been made, so they are not signed off yet. Their block-view runs
+  pass power (381.2 and 381.3 mW) and IR (1.28% VDD, 1.21% VSS).
+- **Own checks: all ten pass for each revision** (`make checks`,
+  `checks-eco1`, `checks-eco2`): scan shift through every chain of both
+  levels, flat timing, utilization, channels, SLVT share, both clock trees,
+  IR split and the reserves for the ECOs.
+- Release runs (`--release`) of the three tops were not made; the release
+  bars allow no open row, so each would fail while its `tool:` rows stand.
+
+Figures below name the run that produced them. "Run D" is above. "Run C"
+is `make signoff SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a fresh
+clone of commit c9cb583 (2 h 20 min, record 2026-12-21-signoff), with the
+same layouts and figures as run D's base. The run records are in
+[runs/](runs/index.rst), with excerpts of every configuration's report from
+run D in [runs/excerpts/](runs/excerpts/).
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
-| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | base: run C; revisions: run B |
-| engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | base: main build, e1f4f6a; revisions: run B's build, 2f8d99b |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not run whole | not run whole | base: run C |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, runs C and B |
-| engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, runs C and B |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +96.2 ps SS, hold +3.6 ps FF (func); shift +511.5 ps | not run | not run | top sign-off slack, run C |
-| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +299.4 ps (RST decision +310.5) | +285.2 (+303.9) | +298.9 (+237.4) | `make check-eco-room` on each final engine: base in run C, revisions at e1f4f6a |
-| ECO size against its start | at most 300 cells added or moved per engine | | 133 added, 0 moved | 154 added, 0 moved | frozen and goals checks, run B |
-| engine frozen items | pins, outline, clock tree kept | | 0 changes, new flops on existing leaves | 0 changes, new flops on existing leaves | frozen check, run B |
-| equivalence | final netlist equal to the RTL | engine and top proved, every engine input of the top included | 4,050 registers, 856 macro inputs proved | 4,061 registers, 856 macro inputs proved | equiv and rtl checks, runs C and B |
-| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, runs C and B |
-| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS (381.0 mW); with the engine's, 1.52% and 1.44% | 1.28%, 1.21% (381.2 mW) | 1.28%, 1.21% (381.3 mW) | block-view runs: base in run C, revisions in run B; `make check-ir-split`, run C |
-| engine utilization over the L | 47% | 49.35% routed | | | `make check-utilization`, run C |
-| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,023 and 262,686 um2 | same | same | goals check, runs C and B |
-| channels between engines | at most 12 um | 9.72 um | | | `make check-channels`, run C |
-| SLVT share | at most 25% of cells | 3.8% engine, 4.9% top, 4.0% in all | | | `make check-slvt`, run C |
-| clock skew within a level | 58.8 ps | engine 28.9 ps, top 49.7 ps (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run C |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 219.4 ps; top clk_core 547.9 ps, clk_ring 532.1 ps; engines' registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean | | | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | engine chain 0 947 flops | engine chain 0 958 flops | `make check-scan-engine`, `check-scan-top`, run C; revisions' counts from their chain files, run B's build |
-| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.26% | 99.8% / 99.5% | 99.8% / 99.5% | sign-off coverage, runs C and B |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | 100% / 95% | 100% / 95% | sign-off mutants, runs C and B |
-| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | 22 of 22 | 24 of 24 | sign-off gatesim, runs C and B |
+| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run D |
+| engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | base and eco1: run D's build, 1666721; eco2: run B's build, 2f8d99b |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | FAIL on frozen alone (a `tool:` row since) | FAIL on frozen alone (a `tool:` row since) | run D |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, run D |
+| engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, run D |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +96.2 ps SS, hold +3.6 ps FF (func); shift +511.5 ps | same | same | top sign-off slack, run D |
+| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +299.4 ps (RST decision +310.5) | +285.2 (+303.9) | +298.9 (+237.4) | `make check-eco-room` on each final engine, run D |
+| ECO size against its start | at most 300 cells added or moved per engine | | 133 added, 0 moved | 154 added, 0 moved | frozen and goals checks, run D |
+| engine frozen items | pins, outline, clock tree kept | | 0 changes, new flops on existing leaves | 0 changes, new flops on existing leaves | frozen check, run D |
+| top frozen items | netlist, placement, pins, outline, clock tree kept | | the base's routed top, the engine's LEF the base's byte for byte | same | revision's make (LEF `cmp`); the frozen check stops (`tool:` row) |
+| equivalence | final netlist equal to the RTL | engine and top proved, every engine input of the top included | engine 4,050 registers, 856 macro inputs; top 17,611 registers, 424 outputs | engine 4,061 registers, 856 macro inputs; top as eco1 | equiv and rtl checks, run D |
+| engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, run D |
+| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.21% VSS (381.0 mW); with the engine's, 1.52% and 1.44% | 1.28%, 1.21% (381.2 mW); 1.52%, 1.44% | 1.28%, 1.21% (381.3 mW); 1.52%, 1.44% | block-view runs and `make check-ir-split`, run D |
+| engine utilization over the L | 47% | 49.35% routed | 49.40% | 49.44% | `make check-utilization`, run D |
+| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,023 and 262,686 um2 | same | same | goals check, run D |
+| channels between engines | at most 12 um | 9.72 um | same | same | `make check-channels`, run D |
+| SLVT share | at most 25% of cells | 3.8% engine, 4.9% top, 4.0% in all | 3.8%, 4.9%, 4.0% | 3.8%, 4.9%, 4.0% | `make check-slvt`, run D |
+| clock skew within a level | 58.8 ps | engine 28.9 ps, top 49.7 ps (clk_core, SS) | engine 28.5 ps, top 49.7 ps | engine 28.6 ps, top 49.7 ps | `make check-clocks-engine`, `check-clocks-top`, run D |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 219.4 ps; top clk_core 547.9 ps, clk_ring 532.1 ps; engines' registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean | engine 219.5 ps; top 547.9, 532.1 ps | engine 219.7 ps; top 547.9, 532.1 ps | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 942 flops), 5 top chains through all engines (2,432 to 11,896 flops) | engine chain 0 947 flops, top chain 0 11,939 | engine chain 0 958 flops, top chain 0 12,027 | `make check-scan-engine`, `check-scan-top`, run D |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.26% | engine 99.8% / 99.5%, top 99.86% / 99.64% | engine 99.8% / 99.5%, top 99.87% / 99.66% | sign-off coverage, run D |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, run D |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, run D |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
-| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,208 routed | 22,462 routed | 22,546 routed | synthesis and layout, runs C and B |
+| cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,208 routed | 22,462 routed; top as base | 22,546 routed; top as base | synthesis and layout, run D |
 
 Closed: specification, interface, review tables of the plan and of the
 revisions, reference model, Murphi models, RTL (frozen), testbench,
@@ -103,7 +106,8 @@ insertion since commit 3066eae), routing with a repair on the routed top for
 slew, GDS and hand-off views of both levels and all three revisions (`make
 handoff` in the main build at 640c0ee: 12 files for each level and revision), the
 engine's sign-off in every revision with and without the release bars, the
-revisions as scripted ECOs with their patches, CI, and all ten own checks.
+revisions as scripted ECOs with their patches, CI, and all ten own checks
+of each revision.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 - `tool:` rows of the top, where the sign-off command cannot serve the
@@ -117,10 +121,13 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   block view are power, IR, the IR split and the macros items; the whole
   run's placement and routing checks and `make check-floorplan` judge the
   notch cells against the L.
-- The whole sign-off runs of the eco1 and eco2 tops on the present layout,
-  a make signoff of all three revisions run to its end, and the tops' runs
+- `tool:` row of the revisions' tops: the frozen check stops on a start
+  that is the final layout itself, which a revision's top is by the
+  specification; the make step that compares the revision's engine LEF with
+  the base's stands in.
+- A whole run of each revision's top with that row (about 100 min each),
+  so that their verdicts show OPEN on `tool:` rows alone, and the tops' runs
   with the release bars.
-
 Listed weaknesses: the crossing race C2 (ring reset as the core answers) is
 tested but was never seen to fail, even without its fix; mutant survivors that
 no test can kill (engine: the first port's turn after a core reset, which the
@@ -133,14 +140,17 @@ second global route on congestion beside the descriptor pins, with setup
 missed by 191 ps at that point; the sign-off's timer reads slews on long
 routed nets of the top up to some 15% above the flow's, and the routed
 repair keeps 15% in hand, so the worst data slew at SS is 0.3133 ns against
-0.32 ns (run C); the top's hold at FF is +3.6 ps.
+0.32 ns (runs C and D); the top's hold at FF is +3.6 ps; the frozen
+check cannot judge a revision's top, whose keeping of the base's top rests
+on its construction (the base's routed DEF and netlist in its
+configuration) and on the engine LEF's byte comparison.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (10.8 minutes in a clean clone with an empty HOME, commit f9d8ac1) |
-| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and some 6 h for all three revisions (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 10.1 minutes in a clean clone with an empty HOME at commit 14663fd, at low priority beside a sign-off run; 10.8 minutes alone at f9d8ac1) |
+| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min for all three revisions in run D (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
