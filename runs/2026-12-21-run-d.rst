@@ -3,8 +3,7 @@ Run D: make signoff of all three revisions, commit 1666721
 ==========================================================
 
 ``make signoff SIGNOFF_OPTIONS=--record`` in a fresh clone of commit
-1666721 with an empty build folder and the sign-off's shared files beside
-the clone, started at 05:29 in the background and alone on the machine. It ended at
+1666721 with an empty build folder and the specification's locked limits in place, started at 05:29 in the background and alone on the machine. It ended at
 11:28 (5 h 59 min) with exit status 2, since the revisions' tops failed;
 its peak resident set was 32.4 GB for one process and memory in use peaked
 at 43.0 GB of 47.

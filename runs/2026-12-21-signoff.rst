@@ -2,8 +2,7 @@
 Runs B and C: make signoff, two calls
 =====================================
 
-Both calls were made in a fresh clone with an empty build folder, with the
-sign-off's shared files beside the clone, each in the background and alone
+Both calls were made in a fresh clone with an empty build folder, with the specification's locked limits in place, each in the background and alone
 on the machine apart from the runs named below. ``/usr/bin/time`` and a
 memory sample every 30 s were kept beside each call (outside the project).
 
