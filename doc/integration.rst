@@ -571,14 +571,14 @@ Revisions
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
      - engine SIGNOFF PASS (133 cells added, none moved; run D, and with
-       the release bars on run B's build); top SIGNOFF FAIL in run D on the
+       the release bars on run D's build); top SIGNOFF FAIL in run D on the
        frozen check alone, now a ``tool:`` row (see open items), with every
        other check as the base's
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
      - engine SIGNOFF PASS (154 cells added on eco1, none moved; run D, and
-       with the release bars on run B's build); top as eco1's in run D
+       with the release bars on run D's build); top as eco1's in run D
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,

@@ -165,10 +165,9 @@ Release bars on the engines
 ===========================
 
 ``signoff run signoff/NAME.toml -j 4 --release`` in run D's build, at low
-priority beside the eco2 top: rxe_engine SIGNOFF PASS (29 passed, 09:53 to
-10:28) and rxe_engine_eco1 SIGNOFF PASS (30 passed, 10:28 to 11:06); the
-eco2 engine's was still running when this record was written (its PASS on
-run B's build stands). The tops were not run with the release bars.
+priority beside the eco2 top and after it: rxe_engine SIGNOFF PASS (29
+passed, 09:53 to 10:28), rxe_engine_eco1 SIGNOFF PASS (30 passed, 10:28 to
+11:06) and rxe_engine_eco2 SIGNOFF PASS (30 passed, 11:06 to 11:43). The tops were not run with the release bars.
 
 CI
 ==

@@ -35,9 +35,8 @@ Run D, one `make signoff` of all three revisions in a fresh clone of commit
   items), adds 133 and 154 cells and moves none, and is proved equal to its
   resynthesized RTL and to its RTL. The engine's LEF is byte for byte the
   base's, so the top is not laid out again. With the release bars
-  (`--release`): PASS for the base (29 checks) and eco1 (30) on run D's
-  build after the call ended its engine runs, and for eco2 on run B's build
-  (30).
+  (`--release`): PASS for the base (29 checks), eco1 and eco2 (30 each) on
+  run D's build.
 - **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (25 checks
   passed; power, IR and port skew open on their rows; DRC, LVS, routing,
   electrical, slack, equivalence and the RTL check pass), the same figures
@@ -73,7 +72,7 @@ run D in [runs/excerpts/](runs/excerpts/).
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run D |
-| engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | base and eco1: run D's build, 1666721; eco2: run B's build, 2f8d99b |
+| engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | run D's build, 1666721 |
 | top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | FAIL on frozen alone (a `tool:` row since) | FAIL on frozen alone (a `tool:` row since) | run D |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, run D |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, run D |
