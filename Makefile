@@ -212,11 +212,14 @@ test-six-engines:
 # and macros checks with the engine's view as a block (they count only blocks
 # as macros and the top is laid out with the ring view, whose notch its cells
 # fill), and the own checks. A job in the second lane is the kernel's first choice if memory runs
-# out, so that a top's run is never the one ended.
+# out, so that a top's run is never the one ended. The own checks there run
+# one timing session at a time: four sessions of the flat top (some 5.6 GB
+# each) beside a top's run (up to 32 GB) ran out of memory in run E.
 SIGNOFF_REVISIONS := base $(ECO_REVISIONS)
 SIGNOFF := $(BUILD)/signoff
 SIGNOFF_ENGINE_CORES := 5
 SIGNOFF_BESIDE_CORES := 4
+SIGNOFF_CHECK_THREADS := 1
 SIGNOFF_TOP_CORES := 10
 SIGNOFF_TURN := flock $(SIGNOFF)/turn.lock
 SIGNOFF_BESIDE := flock $(SIGNOFF)/beside.lock choom -n 1000 --
@@ -257,10 +260,10 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revisio
 # split reads the engine's run and the top's run with the block view
 .PHONY: $(SIGNOFF_REVISIONS:%=checks-%)
 checks-base: signoff-rxe_engine signoff-rxe_top_block_view
-	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks > $(SIGNOFF)/checks-base.log 2>&1
+	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) > $(SIGNOFF)/checks-base.log 2>&1
 define revision_checks
 checks-$(1): signoff-rxe_engine_$(1) signoff-rxe_top_$(1)_block_view
-	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
+	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
 	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
 	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
 endef
