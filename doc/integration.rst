@@ -96,7 +96,8 @@ of its own. ``make handoff-base`` writes the base alone.
 
 The top's sizes are those of ``make handoff`` in the main build at commit
 640c0ee (the layout of run C), and the engine's those of ``make
-handoff-base`` at commit e38cce5, whose engine is the same. The kit has
+handoff-base`` at commit e38cce5, whose engine is the same; ``make
+handoff`` in run E's build at commit 72fd9a6 wrote all 72 files again. The kit has
 one set of extraction rules, so the three SPEF files of a level hold the same
 extraction and differ only in name. Each timing model was written in a
 session with its corner alone, since a second corner would lend the model its
@@ -567,18 +568,19 @@ Revisions
      - state
    * - base
      - as released, without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (runs C and D); top SIGNOFF OPEN on its ``tool:`` rows alone (runs C and D)
+     - engine SIGNOFF PASS (runs C, D and E); top SIGNOFF OPEN on its
+       ``tool:`` rows alone (runs C, D and E)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (133 cells added, none moved; run D, and with
-       the release bars on run D's build); top SIGNOFF FAIL in run D on the
-       frozen check alone, now a ``tool:`` row (see open items), with every
-       other check as the base's
+     - engine SIGNOFF PASS (133 cells added, none moved; runs D and E, and
+       with the release bars on run D's build); top SIGNOFF OPEN in run E on
+       ``tool:`` rows alone: the base's three and the revision's frozen row
+       (see open items), with every other check as the base's
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - engine SIGNOFF PASS (154 cells added on eco1, none moved; run D, and
-       with the release bars on run D's build); top as eco1's in run D
+     - engine SIGNOFF PASS (154 cells added on eco1, none moved; runs D and
+       E, and with the release bars on run D's build); top as eco1's in run E
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -638,8 +640,8 @@ each with a check of the project that stands in for it.
        revision's configuration reads the base's routed DEF and netlist, so
        the top's netlist, placement, pins, outline and clock tree are the
        base's.
-   * - whole sign-off of the tops of eco1 and eco2 with that row
-     - Not run yet. In run D each failed on the frozen check alone (the row
-       came after the run started); every other check passed or was open
-       on the base's ``tool:`` rows, with the base's timing to the last
-       digit. Runs with the release bars of the three tops were not made.
+   * - runs of the three tops with the release bars (``--release``)
+     - Not run yet (about 100 min each, one at a time). The release bars
+       allow no open row, so each would fail while its ``tool:`` rows
+       stand. The whole runs of the revisions' tops with the frozen row
+       were made in run E: SIGNOFF OPEN on ``tool:`` rows alone.

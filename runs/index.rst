@@ -241,3 +241,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,208 cells
      - run D (base OPEN on ``tool:`` rows; revisions FAIL on frozen alone, now a ``tool:`` row)
+   * - 2026-12-21 72fd9a6
+     - engine, eco1, eco2
+     - make signoff of all revisions on a new machine (run E)
+     - +64.8
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 22,369 to 22,546 cells
+     - run E (three engines PASS, run D's figures)
+   * - 2026-12-21 72fd9a6
+     - top, eco1, eco2
+     - make signoff of all revisions on a new machine (run E)
+     - +96.2
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 62,208 cells
+     - run E (all three tops OPEN on ``tool:`` rows alone)

@@ -20,60 +20,73 @@ Release 1.0 is commit e240c5a. Release 1.1 is commit f9d8ac1: the base top
 relaid with two fixes (the ring clock's tree, record 2026-12-21-ring-clock;
 slew on the routed top, record 2026-12-21-top-slew). The engine and both
 revisions are unchanged since 1.0, and no layout has changed since 1.1: the
-later commits add run records, a pending row, a report excerpt target and
+later commits add run records, a pending row, a report excerpt target,
+one timing session at a time for the own checks in `make signoff`, and
 documents. The RTL of the base is frozen at commit f994c14 (specification,
 section RTL freeze), and each revision is a patch in `eco/` that make
 applies to a copy of it.
 
-Run D, one `make signoff` of all three revisions in a fresh clone of commit
-1666721 with an empty build folder, ran to its end (05:29 to 11:28, 5 h 59 min, record
-2026-12-21-run-d). Its verdicts:
+Run E, one `make signoff` of all three revisions in a fresh clone of commit
+72fd9a6 with an empty build folder, on a machine that held no earlier build
+of the project, ran to its end (13:20 to 19:06, 5 h 46 min, record
+2026-12-21-run-e). Every layout was built anew, and every figure of its
+reports' excerpts is run D's to the last digit. Its verdicts:
 
 - **Engine, base, eco1 and eco2: SIGNOFF PASS** (28, 29 and 29 checks
-  passed, the rest not applicable). Each revision is an ECO on the routed
-  engine that keeps its pins, outline and clock tree (frozen check, 5 of 5
-  items), adds 133 and 154 cells and moves none, and is proved equal to its
-  resynthesized RTL and to its RTL. The engine's LEF is byte for byte the
-  base's, so the top is not laid out again. With the release bars
+  passed in run D; in run E 27, 28 and 28, with the lock check passing in a
+  run of its own, since the specification's locked limits were put beside
+  the clone after these runs had started). Each revision is an ECO on the
+  routed engine that keeps its pins, outline and clock tree (frozen check, 5
+  of 5 items), adds 133 and 154 cells and moves none, and is proved equal to
+  its resynthesized RTL and to its RTL. The engine's LEF is byte for byte
+  the base's, so the top is not laid out again. With the release bars
   (`--release`): PASS for the base (29 checks), eco1 and eco2 (30 each) on
   run D's build.
 - **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (25 checks
   passed; power, IR and port skew open on their rows; DRC, LVS, routing,
-  electrical, slack, equivalence and the RTL check pass), the same figures
-  as run C: setup +96.2 ps at SS and hold +3.6 ps at FF in functional mode,
-  shift setup +511.5 ps. Its block-view run passes power (381.0 mW) and IR
-  (1.28% VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
-- **Tops of eco1 and eco2: SIGNOFF FAIL, on the frozen check alone**, which
-  stopped with "frozen.start is the final layout itself": a revision's top
-  is the base's routed top, which is also the start its `[frozen]` table
-  names. This is a `tool:` row in the pending list since commit cfc0d60,
-  after run D started, and the revision's LEF comparison with the base's
-  stands in; with the row, the eco1 top's `--only frozen` gives open on
-  that row. Every other check is as the base's: 25 passed, open only on the
-  base's `tool:` rows, the same timing to the last digit, equivalence with
-  the revision's resynthesized top and the RTL check against its RTL
-  (17,611 registers, 424 outputs each). No whole run of these tops with the
-  row has been made, so they are not signed off yet. Their block-view runs
+  electrical, slack, equivalence and the RTL check pass), as in runs C and
+  D: setup +96.2 ps at SS and hold +3.6 ps at FF in functional mode, shift
+  setup +511.5 ps. Its block-view run passes power (381.0 mW) and IR (1.28%
+  VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
+- **Tops of eco1 and eco2: SIGNOFF OPEN, with only `tool:` rows open**: the
+  base's three and the revision's frozen row. A revision's top is the
+  base's routed top, which is also the start its `[frozen]` table names,
+  and the frozen check stops on "frozen.start is the final layout itself";
+  the revision's make, which stops unless the revision engine's LEF is the
+  base's byte for byte, stands in. Every other check is as the base's (24
+  passed for eco1, whose lock check passed in a run of its own, and 25 for
+  eco2): the same timing to the last digit, equivalence with the revision's
+  resynthesized top and the RTL check against its RTL (17,611 registers,
+  424 outputs each), gatesim 22 of 22 and 24 of 24. Their block-view runs
   pass power (381.2 and 381.3 mW) and IR (1.28% VDD, 1.21% VSS).
 - **Own checks: all ten pass for each revision** (`make checks`,
   `checks-eco1`, `checks-eco2`): scan shift through every chain of both
   levels, flat timing, utilization, channels, SLVT share, both clock trees,
-  IR split and the reserves for the ECOs.
+  IR split and the reserves for the ECOs. In run E the own checks of the
+  base and eco1 lost one timing session each to the kernel's out-of-memory
+  killer (four timing sessions of 5.6 GB beside a top run), so the call
+  ended with status 2; both passed when run again in the same build with
+  one session at a time, with run D's figures, and `make signoff` now runs
+  them that way (commit d1913b1).
 - Release runs (`--release`) of the three tops were not made; the release
   bars allow no open row, so each would fail while its `tool:` rows stand.
 
-Figures below name the run that produced them. "Run D" is above. "Run C"
-is `make signoff SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a fresh
-clone of commit c9cb583 (2 h 20 min, record 2026-12-21-signoff), with the
-same layouts and figures as run D's base. The run records are in
-[runs/](runs/index.rst), with excerpts of every configuration's report from
-run D in [runs/excerpts/](runs/excerpts/).
+Figures below name the run that produced them. "Run E" is above. "Run D"
+is `make signoff SIGNOFF_OPTIONS=--record` in a fresh clone of commit
+1666721 (5 h 59 min, record 2026-12-21-run-d), whose figures run E gives
+again to the last digit; its tops of eco1 and eco2 failed on the frozen
+check, whose `tool:` row came after it started. "Run C" is `make signoff
+SIGNOFF_REVISIONS=base SIGNOFF_OPTIONS=--record` in a fresh clone of commit
+c9cb583 (2 h 20 min, record 2026-12-21-signoff), with the same layouts and
+figures as run D's base. The run records are in [runs/](runs/index.rst),
+with excerpts of every configuration's report from run E in
+[runs/excerpts/](runs/excerpts/).
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
-| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run D |
+| engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | runs D and E |
 | engine sign-off, release bars | SIGNOFF PASS | PASS | PASS | PASS | run D's build, 1666721 |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | FAIL on frozen alone (a `tool:` row since) | FAIL on frozen alone (a `tool:` row since) | run D |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run E |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,356) | 1,305 (1,356) | 1,305 (1,356) | bench run workload, run D |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +66.8 ps SS, hold +8.1 ps FF; shift +271.5 ps | +64.8, +8.1; +262.0 | +67.8, +8.1; +255.2 | engine sign-off slack, run D |
 | top clock, routed | 1.176 ns at SS, hold at FF | setup +96.2 ps SS, hold +3.6 ps FF (func); shift +511.5 ps | same | same | top sign-off slack, run D |
@@ -103,9 +116,10 @@ constraints for both modes and levels, synthesis, scan with the top's flops at
 the tail of each chain, clock trees (the top's ring clock within its
 insertion since commit 3066eae), routing with a repair on the routed top for
 slew, GDS and hand-off views of both levels and all three revisions (`make
-handoff` in the main build at 640c0ee: 12 files for each level and revision), the
-engine's sign-off in every revision with and without the release bars, the
-revisions as scripted ECOs with their patches, CI, and all ten own checks
+handoff` in the main build at 640c0ee and in run E's build at 72fd9a6: 12
+files for each level and revision), the engine's sign-off in every
+revision with and without the release bars, the revisions' tops open on
+`tool:` rows alone, the revisions as scripted ECOs with their patches, CI, and all ten own checks
 of each revision.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
@@ -124,9 +138,11 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   that is the final layout itself, which a revision's top is by the
   specification; the make step that compares the revision's engine LEF with
   the base's stands in.
-- A whole run of each revision's top with that row (about 100 min each),
-  so that their verdicts show OPEN on `tool:` rows alone, and the tops' runs
-  with the release bars.
+- The tops' runs with the release bars (about 100 min each, one at a time),
+  which fail by the command's rule while a row is open.
+- A whole `make signoff` at commit d1913b1 or later: in run E the own
+  checks of the base and eco1 passed with one timing session at a time only
+  when run again by hand in the same build, after the out-of-memory kills.
 Listed weaknesses: the crossing race C2 (ring reset as the core answers) is
 tested but was never seen to fail, even without its fix; mutant survivors that
 no test can kill (engine: the first port's turn after a core reset, which the
@@ -148,8 +164,8 @@ configuration) and on the engine LEF's byte comparison.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 10.1 minutes in a clean clone with an empty HOME at commit 14663fd, at low priority beside a sign-off run; 10.8 minutes alone at f9d8ac1) |
-| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min for all three revisions in run D (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 13.7 minutes in a clean clone with an empty HOME at commit 72fd9a6 on the machine of run E, at low priority beside a sign-off run; 10.8 minutes alone at f9d8ac1) |
+| `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min and 5 h 46 min for all three revisions in runs D and E (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`); the own checks now take one timing session at a time, about an hour each beside the tops in run E, which by run E's times ends the second lane about when the last top ends |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
 | `make synth` | synthesis of both levels into `build/synth/` |
