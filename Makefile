@@ -223,6 +223,7 @@ SIGNOFF_CHECK_THREADS := 1
 SIGNOFF_TOP_CORES := 10
 SIGNOFF_TURN := flock $(SIGNOFF)/turn.lock
 SIGNOFF_BESIDE := flock $(SIGNOFF)/beside.lock choom -n 1000 --
+SIGNOFF_CHECKS = $(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS)
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 signoff_name = $(if $(filter base,$(2)),$(1),$(1)_$(2))
@@ -260,10 +261,10 @@ $(foreach revision,$(SIGNOFF_REVISIONS),$(eval $(call signoff_revision,$(revisio
 # split reads the engine's run and the top's run with the block view
 .PHONY: $(SIGNOFF_REVISIONS:%=checks-%)
 checks-base: signoff-rxe_engine signoff-rxe_top_block_view
-	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) > $(SIGNOFF)/checks-base.log 2>&1
+	-$(SIGNOFF_CHECKS) > $(SIGNOFF)/checks-base.log 2>&1
 define revision_checks
 checks-$(1): signoff-rxe_engine_$(1) signoff-rxe_top_$(1)_block_view
-	-$(SIGNOFF_BESIDE) $(MAKE) --no-print-directory checks CHECK_THREADS=$(SIGNOFF_CHECK_THREADS) CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
+	-$(SIGNOFF_CHECKS) CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
 	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
 	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
 endef
