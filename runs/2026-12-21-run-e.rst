@@ -107,9 +107,11 @@ Against run D
 revisions' tops (FAIL in run D, OPEN here) and each file's header: every
 slack with its path, the IR and power figures, the equivalence and RTL
 items, the frozen items and the goals. ``runs/signoff.csv`` from the
-recording runs is byte for byte the committed one, written by run D. The layouts, built anew on this machine, are
-therefore those of runs C and D, and the README's figures from run D stand
-for run E.
+recording runs is byte for byte the committed one, written by run D. The
+layouts, built anew on this machine, give the figures of runs C and D in
+every check excerpted; the databases themselves were not compared with run
+D's, whose build is gone with the earlier machine. The README's figures from
+run D stand for run E.
 
 Its last lines:
 
