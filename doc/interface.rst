@@ -749,8 +749,10 @@ the core takes it. The core takes a field update only when it admits it, so a
 ring reset can still drop one that waits for admission. A read of a
 core-side register or a CCB is answered retry the first time, and the node
 fetches the value into a ring-side snapshot. A repeat of the same read finds
-the snapshot and is answered done with the data. Any other request in between
-clears the snapshot.
+the snapshot and is answered done with the data. The done answer clears the
+snapshot, so a later read of the same address fetches the value again. Any
+other request to the node in between also clears it, and requests to other
+nodes do not.
 
 An install or a CCB read waits in the core until no operation of its
 connection lies between its bank read and its write-back. While it waits, the

@@ -530,8 +530,11 @@ Snapshot reads
 A packet passes a node in one ring cycle, too soon for a core-side value to
 cross. A read of a core-side register or a CCB is answered retry the first
 time, and the node fetches the value into a ring-side snapshot. The repeat of
-the same read is answered done with the snapshot, and any other request in
-between clears it.
+the same read is answered done with the snapshot. The done answer clears the
+snapshot, so a later read of the same address fetches the value again. Any
+other request to the node in between also clears it, and requests to other
+nodes do not. A repeat that meets a reset of the core side is answered retry,
+as every request to it is until the scrub ends.
 
 Crossings
 ---------

@@ -234,8 +234,8 @@ module rxe_engine
   always_ff @(posedge desc_clk) begin
     desc <= desc_next;
     desc_update <= admit_update;
-    desc_update_kind <= req.data[0];
-    desc_update_fin <= req.data[1];
+    desc_update_kind <= admit_update & req.data[0];
+    desc_update_fin <= admit_update & req.data[1];
     desc_port <= admit_port[1];
   end
 

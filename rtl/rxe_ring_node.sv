@@ -220,7 +220,7 @@ module rxe_ring_node
   assign core_open = core_ready_seen & ~core_reset_seen;
   assign header_hit_snapshot = header_same_read & snapshot_valid;
   assign header_collect = header_word & header_hit & header_to_core & ~busy & ~header_hit_snapshot;
-  assign header_clear = header_word & header_hit & ~(header_same_read & (snapshot_valid | snapshot_armed));
+  assign header_clear = header_word & header_hit & ~(header_same_read & snapshot_armed);
 
   always_ff @(posedge clk_ring) begin
     if (ring_reset) begin
@@ -301,7 +301,7 @@ module rxe_ring_node
     launch = 1'b0;
     if (!packet_known || data_words != packet_words) begin
       trailer_status = RING_STATUS_ERROR;
-    end else if (packet_ring_read || packet_snapshot_hit) begin
+    end else if (packet_ring_read || (packet_snapshot_hit && core_open)) begin
       trailer_status = RING_STATUS_DONE;
     end else if (!collecting || !core_open || busy || ring_settling) begin
       trailer_status = RING_STATUS_RETRY;
@@ -394,20 +394,45 @@ module rxe_ring_node
   end
 
 `ifndef SYNTHESIS
+  // Scan shift loads every flop through its clock gates' test enable and
+  // leaves the state undefined until both resets, as at power-up, so the
+  // checks below rest from the first shift edge until both resets follow.
+  bit shift_ring_pending = 1'b0;
+  bit shift_core_pending = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk_ring or posedge scan_en) begin
+    if (scan_en) begin
+      shift_ring_pending <= 1'b1;
+    end else if (ring_reset) begin
+      shift_ring_pending <= 1'b0;
+    end
+  end
+
+  always @(posedge clk_core or posedge scan_en) begin
+    if (scan_en) begin
+      shift_core_pending <= 1'b1;
+    end else if (core_reset) begin
+      shift_core_pending <= 1'b0;
+    end
+  end
+
+  assign checks_off = scan_en | shift_ring_pending | shift_core_pending;
+
   // held request and snapshot checks of the crossings
-  held_request_stable: assert property (@(posedge clk_ring) disable iff (ring_reset)
+  held_request_stable: assert property (@(posedge clk_ring) disable iff (ring_reset || checks_off)
     $past(busy) |-> $stable({held_op, held_address, held_data}))
     else $error("held request changed while its crossing was busy");
 
-  request_within_busy: assert property (@(posedge clk_core) disable iff (core_reset)
+  request_within_busy: assert property (@(posedge clk_core) disable iff (core_reset || checks_off)
     req_valid |-> busy)
     else $error("request visible to the core while the ring end was idle");
 
-  request_stable_core: assert property (@(posedge clk_core) disable iff (core_reset)
+  request_stable_core: assert property (@(posedge clk_core) disable iff (core_reset || checks_off)
     req_valid && $past(req_valid) |-> $stable({held_op, held_address, held_data}))
     else $error("held request changed while the core saw it");
 
-  snapshot_quiet: assert property (@(posedge clk_core) disable iff (core_reset)
+  snapshot_quiet: assert property (@(posedge clk_core) disable iff (core_reset || checks_off)
     request_take |-> !snapshot_valid && !(matched && packet_snapshot_hit))
     else $error("snapshot reloaded while the ring end could read it");
 `endif

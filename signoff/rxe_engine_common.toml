@@ -89,7 +89,7 @@ reason = "engine_id is tied at the top and never changes, so both index register
 [[crossing]]
 scheme = "qualified"
 from = ["ring_node.held_op", "ring_node.held_address", "ring_node.collect[*].data"]
-reason = "The ring end loads a request only while its crossing is idle and keeps it until the core's copy of the request toggle comes back. The core takes it only while the synchronized toggle differs from its own, and the bound of one core period on paths between the clocks settles it before that toggle can be seen (Sheratan-RXE specification, sections \"Crossings\" and \"Clock crossings\"). The Murphi crossing model checks that the core carries out only a request that was sent, with the held data reduced to one validity bit, and the assertions held_request_stable, request_within_busy and request_stable_core of the ring node check the held data in every simulation."
+reason = "The ring end loads a request only while its crossing is idle and keeps it until the core's copy of the request toggle comes back. The core takes it only while the synchronized toggle differs from its own, and every core register fed from it loads it only then (the update fields of the descriptor register load it gated by the admission of a field update and load 0 on every other admission), and the bound of one core period on paths between the clocks settles it before that toggle can be seen (Sheratan-RXE specification, sections \"Crossings\" and \"Clock crossings\"). The Murphi crossing model checks that the core carries out only a request that was sent, with the held data reduced to one validity bit, and the assertions held_request_stable, request_within_busy and request_stable_core of the ring node check the held data in every simulation."
 
 [[crossing]]
 scheme = "qualified"
