@@ -10,7 +10,8 @@ register ring. This document gives everything that is visible at the ports of
 ``rxe_top`` and of the hardened engine ``rxe_engine``. The field layouts are
 also written as packed types in ``rtl/rxe_pkg.sv``. Sequence arithmetic is
 modulo 2^32 throughout, and ``a < b`` on sequence numbers means that
-``a - b`` is negative as a signed 32-bit number.
+``a - b`` is negative as a signed 32-bit number. When two numbers are
+exactly 2^31 apart, the outcome of a compare between them is free.
 
 The engine is delivered in three revisions. The base is the design as
 released. Revision eco1 adds the challenge ACK of RFC 5961, and revision eco2
@@ -108,7 +109,8 @@ the rest.
 
 The ring has no ready signal. A ring word is taken in every cycle in which
 ``ring_in_valid`` is high. In RTL the scan outputs are driven low. The chains
-are stitched in the layout.
+are stitched in the layout. Scan shift leaves every flop undefined, so both
+resets follow it, as at power-up.
 
 Descriptor
 ==========
@@ -515,7 +517,7 @@ Commands
      - the peer's FIN was taken
    * - ``psh``
      - [29]
-     - the segment's PSH, with DELIVER
+     - the segment's PSH with DELIVER, 0 in every other command
    * - ``ts_valid``
      - [30]
      - ``ts_ok'``: echo ``tsecr``
@@ -654,12 +656,15 @@ connection keep their order. The event port merges all engines and the top's
 own BAD_ENGINE events round-robin. When ``cmd0``, ``cmd1`` or ``evt`` is held
 not ready, the engines stop admitting once their command and event buffers in
 the top are full, their input buffers then fill, and ``desc0_ready`` and
-``desc1_ready`` fall. No command or event is lost.
+``desc1_ready`` fall. No command or event is lost. How many descriptors a
+port takes before its ready falls is free.
 
 A descriptor whose engine index is not below ``NUM_ENGINES`` is dropped at the
 port register with its extension beat. The port counts it in
 BAD_ENGINE_COUNT and sends a BAD_ENGINE event; when that event cannot be
-queued, the count still grows and the event is lost.
+queued, the count still grows and the event is lost. Each port holds one
+BAD_ENGINE event until the event merge takes it, and an event that finds it
+occupied is lost.
 
 Unloaded latency
 ----------------
@@ -736,9 +741,10 @@ operations the address is the slot.
      - 2
      - word 0: bit 0 the kind, bit 1 ``fin``; word 1: the value
 
-Trailer status in bits [1:0]: 0 untouched (no node has that number), 1 done,
-2 retry, 3 error (an unknown op or address, or a wrong packet length). A
-packet with retry had no effect and is sent again by firmware.
+Trailer status in bits [1:0]: 0 untouched (no node has that number), 1 done, 2
+retry, 3 error (an unknown op or address, or a wrong packet length). A packet
+with retry had no effect and is sent again by firmware. A CCB operation to the
+top's node, or to a slot above 1023, is answered error.
 
 A node collects a whole packet in ring-side registers before anything
 crosses to the core. It answers retry while its crossing is busy with an
@@ -777,8 +783,11 @@ Registers
      - 0x00000
      - STATUS
      - RO, ring side
-     - bit 0 core ready: the core side is out of reset and has scrubbed its
-       CCBs; bit 1 crossing busy
+     - bit 0 core ready: the core side is out of reset and, in an engine, has
+       scrubbed its CCBs. Bit 1 crossing busy: from the done answer of a
+       request until the core has carried it out, or for a read until the
+       snapshot is back. A descriptor offered after STATUS shows bit 1
+       clear sees every request answered done before.
    * - all
      - 0x00001
      - ID
@@ -837,6 +846,11 @@ Registers
      - BAD_ENGINE_COUNT1
      - RO, core side
      - the same for port 1
+   * - top
+     - 0x00012 to 0x0003F
+     - reserved
+     -
+     -
 
 Core-side addresses 0x00010 to 0x0003F are all passed to the core side.
 There, writes to read-only and reserved registers are ignored and reads of
@@ -920,22 +934,22 @@ segments and segments in SYN-SENT neither use nor change these registers.
 Resets
 ======
 
-Each reset input is asynchronous, active low, and must be held for at least
-24 ns, three ring periods. Each domain synchronizes its own reset and uses
-synchronous resets behind it. Every crossing end is held while its own
-domain is in reset and while it sees, through a synchronizer, that the far
-domain's logic is in reset. A held end neither sends nor takes a request, and
-its reference toggle follows the far end's synchronized toggle, so no
-difference is left when it is released. Its own toggle is kept, since two
-held ends that copied each other could pass an edge back and forth. A
-request pending at a reset of either domain is dropped. The toggles are
-cleared only while both domains are in reset. The engine's core end also
-stays held until the CCB scrub after a core reset has ended, the top's core
-end for two core cycles after its reset ends, and the ring end of every node
-for two ring cycles after its own or the core's reset ends, during which it
-answers retry. A request that the top's node answered done just as a core
-reset began can still be carried out once after it. The top's core-side
-registers are read-only, so this changes nothing.
+Each reset input is asynchronous, active low, and must be held for at least 24
+ns, three ring periods. Each domain synchronizes its own reset and uses
+synchronous resets behind it. Every crossing end is held while its own domain
+is in reset and while it sees, through a synchronizer, that the far domain's
+logic is in reset. A held end neither sends nor takes a request, and its
+reference toggle follows the far end's synchronized toggle, so no difference
+is left when it is released. Its own toggle is kept, since two held ends that
+copied each other could pass an edge back and forth. A request pending at a
+reset of either domain is dropped. The toggles are cleared only while both
+domains are in reset. The engine's core end also stays held until the CCB
+scrub after a core reset has ended, the top's core end for two core cycles
+after its reset ends, and the ring end of every node for two ring cycles after
+its own or the core's reset ends, during which it answers retry to every
+request but a read of STATUS or ID. A request that the top's node answered
+done just as a core reset began can still be carried out once after it. The
+top's core-side registers are read-only, so this changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -976,7 +990,10 @@ A reset reaches the port registers through the two-stage synchronizer of
 its domain, so the ports follow the table above from the third rising edge of
 their clock after the reset input falls, or the fourth when the fall is too
 close to an edge to be caught. At power-up the outputs have no defined value
-before that edge.
+before that edge. The ports leave a reset in the same way: ``ring_in`` words
+are taken from the third rising edge of ``clk_ring`` after ``rst_ring_n``
+rises, or the fourth when the rise is too close to an edge, so firmware sends
+no word before the fourth.
 
 No port accepts a transfer while the logic behind it is in reset: the
 descriptor ports during a core reset, the ring input during a ring reset.

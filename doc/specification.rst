@@ -152,7 +152,8 @@ cycle, which fills an output. Events of all engines and the top's own
 BAD_ENGINE events merge round-robin onto ``evt``. Events come only from state
 changes, punts and errors, but a stream in which each segment gives an event
 (a flood to closed connections, for example) is held to one event per cycle,
-850 Mseg/s, by back-pressure.
+850 Mseg/s, by back-pressure with eight engines. With six or seven it may run
+below that.
 
 No combinational path crosses the engine boundary. Each engine port is driven
 by a register or goes straight to one.
@@ -1205,8 +1206,8 @@ states, the pipeline model with 1,077,541 and the crossing model with
 RTL freeze
 ----------
 
-The RTL is frozen at commit f994c14, the last change to ``rtl/``. That change
-added assertions outside synthesis and left both synthesized netlists
-unchanged. From freeze on, CI runs the coverage check beside the bench and the
-mutants, and an RTL change needs a reason from a report, a review or a failing
-test, given in its commit message.
+The RTL is frozen at commit 316a307, the last change to ``rtl/``, and both
+levels and both revisions are laid out from it. From freeze on, CI runs the
+coverage check beside the bench and the mutants, and an RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message.
