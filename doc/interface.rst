@@ -743,8 +743,9 @@ operations the address is the slot.
 
 Trailer status in bits [1:0]: 0 untouched (no node has that number), 1 done, 2
 retry, 3 error (an unknown op or address, or a wrong packet length). A packet
-with retry had no effect and is sent again by firmware. A CCB operation to the
-top's node, or to a slot above 1023, is answered error.
+with retry had no effect, its data words carry no meaning, and it is sent
+again by firmware. A CCB operation to the top's node, or to a slot above 1023,
+is answered error.
 
 A node collects a whole packet in ring-side registers before anything
 crosses to the core. It answers retry while its crossing is busy with an
