@@ -30,11 +30,13 @@ module rxe_output_monitor (
       // first core reset has reached them, so nothing is judged before then
       if (core_reset_active && core_reset_cycles >= CORE_RESET_SETTLE)
         defined = 1'b1;
+      if (scan_loaded)
+        defined = 1'b0;
 
       // valid holds its data until taken
-      if (held && !core_reset_active && (!valid || data != held_data))
+      if (held && defined && !core_reset_active && (!valid || data != held_data))
         fail($sformatf("%s_valid or data changed before the transfer", name));
-      held = valid && !ready && !core_reset_active;
+      held = defined && valid && !ready && !core_reset_active;
       held_data = data;
 
       if (valid && core_reset_active && core_reset_cycles >= CORE_RESET_SETTLE)

@@ -71,6 +71,8 @@ module rxe_ring_bfm (
     ring_result_t result;
     logic [2:0] op;
     int last;
+    bit reset_near;
+    bit filled;
 
     // a packet sent just after a reset may have been dropped whole
     while (ring_in_flight.size() > 0) begin
@@ -101,7 +103,11 @@ module rxe_ring_bfm (
       op = expected.words[0][27:25];
       if (collected[last][31:2] != expected.words[last][31:2])
         fail($sformatf("ring trailer bits changed from %h to %h", expected.words[last], collected[last]));
-      if (!(ring_op_reads(op) && result.status == RING_STATUS_DONE))
+      // a read whose header found the snapshot has its data words filled before the trailer's answer is known,
+      // and a core reset in between turns that answer to retry.
+      reset_near = $realtime - core_reset_fall_ns < real'(RING_WORDS_MAX + 12) * ring_period_ns;
+      filled = result.status == RING_STATUS_DONE || (result.status == RING_STATUS_RETRY && reset_near);
+      if (!(ring_op_reads(op) && filled))
         for (int i = 1; i < last; i++)
           if (collected[i] != expected.words[i])
             fail($sformatf("ring data word %0d of header %h changed from %h to %h with status %0d", i,
@@ -144,7 +150,7 @@ module rxe_ring_bfm (
         reset_end_cycle = ring_cycle;
         mark_lost();
       end
-      tolerant = !reset_n || ring_cycle < reset_end_cycle + RESET_TOLERANCE;
+      tolerant = !reset_n || scan_loaded || ring_cycle < reset_end_cycle + RESET_TOLERANCE;
 
       // words coming back
       if (reset_n && out_valid) begin

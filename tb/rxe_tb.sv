@@ -33,6 +33,8 @@ module rxe_tb;
   logic ring_out_first;
   logic ring_out_last;
   logic [RING_BITS-1:0] ring_out_data;
+  logic scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   // clocks
@@ -43,7 +45,7 @@ module rxe_tb;
     clk_core = 1'b0;
     if ($value$plusargs("period_ns=%f", value))
       period_ns = value;
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever #((shift_clocks ? SHIFT_PERIOD_NS : period_ns) / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
@@ -53,7 +55,7 @@ module rxe_tb;
     void'($value$plusargs("seed=%d", seed));
     ring_phase_ns = 0.25 + real'((seed * 37) % 61) / 10.0;
     #(ring_phase_ns);
-    forever #4.0 clk_ring = ~clk_ring;
+    forever #((shift_clocks ? SHIFT_PERIOD_NS : ring_period_ns) / 2.0) clk_ring = ~clk_ring;
   end
 
   always @(posedge clk_core) begin
@@ -72,6 +74,8 @@ module rxe_tb;
     core_reset_active = !rst_core_n;
     if (rst_core_n)
       scoreboard::flush();
+    else
+      core_reset_fall_ns = $realtime;
   end
 
   // the design's own assertions would judge the random state of power-up, so
@@ -112,8 +116,8 @@ module rxe_tb;
     .ring_out_first(ring_out_first),
     .ring_out_last(ring_out_last),
     .ring_out_data(ring_out_data),
-    .scan_en(1'b0),
-    .scan_in('0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
@@ -175,7 +179,9 @@ module rxe_tb;
     .clk_core(clk_core),
     .clk_ring(clk_ring),
     .rst_core_n(rst_core_n),
-    .rst_ring_n(rst_ring_n)
+    .rst_ring_n(rst_ring_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in)
   );
 
   // stop early once the failures pile up

@@ -20,6 +20,9 @@ package rxe_tb_pkg;
 
   // time
   real period_ns = 1.176;
+  real ring_period_ns = 8.0;
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  bit shift_clocks = 1'b0;
   longint unsigned core_cycle = 0;
   longint unsigned ring_cycle = 0;
 
@@ -29,8 +32,12 @@ package rxe_tb_pkg;
 
   // reset state seen at the pins
   bit core_reset_active = 1'b1;
+  real core_reset_fall_ns = -1.0e9;
   longint unsigned core_reset_cycles = 0;
   longint unsigned ring_reset_cycles = 0;
+
+  // scan shift loads the state behind every pin, and nothing is judged until both resets have been held
+  bit scan_loaded = 1'b0;
 
   // checks
   int unsigned error_count = 0;

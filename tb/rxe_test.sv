@@ -4,7 +4,9 @@ module rxe_test (
   input logic clk_core,
   input logic clk_ring,
   output logic rst_core_n,
-  output logic rst_ring_n
+  output logic rst_ring_n,
+  output logic scan_en,
+  output logic [rxe_pkg::SCAN_CHAINS-1:0] scan_in
 );
 
   import rxe_pkg::*;
@@ -223,7 +225,8 @@ module rxe_test (
     fail($sformatf("field update on %s still answered retry", scoreboard::connection_text(connection)));
   endtask
 
-  // a node keeps the snapshot of its last read until another request reaches it
+  // a read answered retry and never repeated leaves its snapshot in the node, where a later read of the same
+  // address would find it, so another request is sent first
   task automatic clear_snapshot(int node);
     ring_result_t result;
     ring_await(stimulus::ring_post(4'(node), RING_REG_READ, REG_STATUS, '0, 1, 0, 1'b0), result, 1'b0);
@@ -236,7 +239,6 @@ module rxe_test (
     retries = 0;
     value = '0;
     wait_ring_idle(connection);
-    clear_snapshot(1 + engine_of(connection));
     scoreboard::ring_begin(connection, OP_READ, '0, 1'b0, 1'b0, '0);
     for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
       id = stimulus::ring_post(4'(1 + engine_of(connection)), RING_CCB_READ, 20'(slot_of(connection)), '0, 6, 0, 1'b0);
@@ -283,8 +285,6 @@ module rxe_test (
     retries = 0;
     data = '0;
     status = RING_STATUS_OPEN;
-    if (op == RING_REG_READ && address >= REG_TS_EPOCH)
-      clear_snapshot(node);
     for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
       ring_await(stimulus::ring_post(4'(node), op, address, payload, 1, 0, 1'b0), result, 1'b0);
       if (result.lost)
@@ -352,6 +352,7 @@ module rxe_test (
     rst_ring_n = 1'b0;
     all_ready();
     #(60.0);
+    scan_loaded = 1'b0;
     rst_ring_n = 1'b1;
     #(7.3);
     rst_core_n = 1'b1;
@@ -378,6 +379,8 @@ module rxe_test (
   initial begin
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
     no_options = '0;
     background_stop = 1'b0;
     ring_retries = 0;
@@ -407,10 +410,10 @@ module rxe_test (
     conclude(test_name);
   end
 
-  // watchdog, about three times the longest run
+  // watchdog, about twice the longest run
   initial begin
-    #(200_000.0);
-    $display("BENCH FAIL: watchdog after 200 us of simulated time in %s", test_name);
+    #(400_000.0);
+    $display("BENCH FAIL: watchdog after 400 us of simulated time in %s", test_name);
     $error("watchdog expired");
     $finish;
   end

@@ -741,6 +741,20 @@
     ring_cycles(words + position - early);
   endtask
 
+  // ring edge on which a packet just posted leaves the testbench, which may be the present one
+  task automatic await_sent(int id, output real sent_ns);
+    #(0.1);
+    forever begin
+      foreach (ring_in_flight[i])
+        if (ring_in_flight[i].id == id) begin
+          sent_ns = $realtime - 0.1;
+          return;
+        end
+      @(posedge clk_ring);
+      #(0.1);
+    end
+  endtask
+
   task automatic test_resets();
     longint unsigned stop_cycle;
     longint unsigned rise;
@@ -935,7 +949,6 @@
         words = 8;
         if (kind == 1) begin
           install(first, ccb);
-          clear_snapshot(1 + engine);
           install_id = stimulus::ring_post(4'(1 + engine), RING_CCB_READ, 20'(slot_of(first)), payload, 6, 0, 1'b0);
         end else begin
           scoreboard::ring_begin(first, OP_INSTALL, ccb, 1'b0, 1'b0, '0);
@@ -1105,6 +1118,75 @@
     all_ready();
     wait_core_ready();
     cycles(200);
+
+    repeat_across_core_reset();
+  endtask
+
+  // the repeat of a CCB read meets a minimum core reset, whose fall sweeps from two ring cycles before the
+  // repeat's header reaches the node to well after its trailer. The header reaches the node at position p on the
+  // ring edge 2 + p after the one that sends it, behind the pin register and the top's node.
+  task automatic repeat_across_core_reset();
+    int done_count;
+    done_count = 0;
+    for (int phase = 0; phase < 48; phase++) begin
+      int engine;
+      int connection;
+      int id;
+      int retries;
+      real header_ns;
+      real trailer_ns;
+      real fall_ns;
+      ring_result_t result;
+      ccb_t ccb;
+      ccb_t value;
+      engine = phase % ENGINES;
+      connection = connection_id(engine, 800 + phase);
+      ccb = stimulus::random_established();
+      install(connection, ccb);
+
+      // first read fetches
+      ring_await(stimulus::ring_post(4'(1 + engine), RING_CCB_READ, 20'(slot_of(connection)), '0, 6, 0, 1'b0), result,
+                 1'b0);
+      check_count++;
+      if (result.status != RING_STATUS_RETRY)
+        fail($sformatf("first CCB read of %s answered %0d, expected retry", scoreboard::connection_text(connection),
+                       result.status));
+      ring_cycles(20);
+
+      // repeat against the reset
+      id = stimulus::ring_post(4'(1 + engine), RING_CCB_READ, 20'(slot_of(connection)), '0, 6, 0, 1'b0);
+      await_sent(id, header_ns);
+      header_ns = header_ns + real'(2 + ring_position(engine)) * ring_period_ns;
+      trailer_ns = header_ns + 7.0 * ring_period_ns;
+      fall_ns = header_ns - 2.0 * ring_period_ns + 2.1 * real'(phase);
+      #(fall_ns - $realtime);
+      core_reset_pulse(RESET_NS);
+      ring_await(id, result, 1'b0);
+      check_count++;
+      if (result.status == RING_STATUS_DONE) begin
+        done_count++;
+        value = stimulus::ccb_from_result(result);
+        if (trailer_ns > fall_ns + 3.0 * ring_period_ns)
+          fail($sformatf("repeated CCB read of %s answered done with its trailer %0.1f ns after the core reset fell",
+                         scoreboard::connection_text(connection), trailer_ns - fall_ns));
+        else if (value != ccb)
+          fail($sformatf("repeated CCB read of %s across a core reset returned %s, expected %s",
+                         scoreboard::connection_text(connection), ccb_text(value), ccb_text(ccb)));
+      end else if (result.status != RING_STATUS_RETRY) begin
+        fail($sformatf("repeated CCB read of %s across a core reset answered %0d",
+                       scoreboard::connection_text(connection), result.status));
+      end
+      note($sformatf("core reset %0.1f ns before the trailer of a repeated read: %0d", trailer_ns - fall_ns,
+                     result.status));
+
+      // read again after the scrub, which fetches the zeroed ccb
+      ccb_read(connection, value, retries);
+      check_count++;
+      if (retries == 0 || value != '0)
+        fail($sformatf("read of %s after the scrub returned %s after %0d retries, expected a fresh fetch of zero",
+                       scoreboard::connection_text(connection), ccb_text(value), retries));
+    end
+    note($sformatf("repeated reads across a core reset: %0d of 48 answered done", done_count));
   endtask
 
   // ring requests: scrub, retries, registers, errors, reads and updates around segments
@@ -1470,10 +1552,8 @@
     install_batch(list, retries);
     for (int bank = 0; bank < 4; bank++) begin
       bit done [ENGINES];
-      for (int engine = 0; engine < ENGINES; engine++) begin
+      for (int engine = 0; engine < ENGINES; engine++)
         done[engine] = 1'b0;
-        clear_snapshot(1 + engine);
-      end
       for (int attempt = 0; attempt < 20; attempt++) begin
         ids.delete();
         for (int engine = 0; engine < ENGINES; engine++)
@@ -1504,6 +1584,150 @@
       for (int engine = 0; engine < ENGINES; engine++)
         send((bank + engine) % 2, stimulus::data_segment(connection_id(engine, 100 + bank), 0));
     settle("segments after ccb reads");
+
+    snapshot_reads();
+    scan_shift();
+  endtask
+
+  // SEG_COUNT read on every engine's node, then its repeat
+  task automatic seg_count_pair(string where);
+    int ids [$];
+    ring_result_t result;
+    for (int round = 0; round < 2; round++) begin
+      ids.delete();
+      for (int engine = 0; engine < ENGINES; engine++)
+        ids.push_back(stimulus::ring_post(4'(1 + engine), RING_REG_READ, REG_SEG_COUNT, '0, 1, 0, 1'b0));
+      foreach (ids[engine]) begin
+        ring_await(ids[engine], result, 1'b0);
+        check_count++;
+        if (round == 0 && result.status != RING_STATUS_RETRY)
+          fail($sformatf("%s: SEG_COUNT of node %0d answered %0d with %h, expected retry", where, 1 + engine,
+                         result.status, result.words[1]));
+        if (round == 1 && (result.status != RING_STATUS_DONE || result.words[1] != scoreboard::seg_count[engine]))
+          fail($sformatf("%s: repeated SEG_COUNT of node %0d answered %0d with %h, expected done with %h", where,
+                         1 + engine, result.status, result.words[1], scoreboard::seg_count[engine]));
+      end
+      if (round == 0)
+        ring_cycles(20);
+    end
+  endtask
+
+  // a read answered done takes its snapshot with it, so the same read later fetches again
+  task automatic snapshot_reads();
+    int unsigned counted [ENGINES];
+    int ids [$];
+
+    seg_count_pair("before the punts");
+    foreach (counted[engine])
+      counted[engine] = scoreboard::seg_count[engine];
+    for (int i = 0; i < 5; i++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        push(engine % 2, connection_id(engine, 1000 + i), random32(), random32(), 16'd100, TCP_ACK, 16'd0);
+    settle("punts between two reads");
+    foreach (counted[engine]) begin
+      check_count++;
+      if (scoreboard::seg_count[engine] != counted[engine] + 5)
+        fail($sformatf("model counted %0d segments on engine %0d, expected %0d", scoreboard::seg_count[engine],
+                       engine, counted[engine] + 5));
+    end
+    ring_cycles(50);
+    seg_count_pair("after the punts");
+
+    // a request to another node leaves the snapshot, one to the same node clears it
+    for (int other = 0; other < 2; other++) begin
+      ring_result_t results [3];
+      ids.delete();
+      ids.push_back(stimulus::ring_post(4'd3, RING_REG_READ, REG_DROP_COUNT, '0, 1, 0, 1'b0));
+      ids.push_back(stimulus::ring_post(4'(other == 0 ? 4 : 3), RING_REG_READ, REG_STATUS, '0, 1, 20, 1'b0));
+      ids.push_back(stimulus::ring_post(4'd3, RING_REG_READ, REG_DROP_COUNT, '0, 1, 20, 1'b0));
+      foreach (ids[i])
+        ring_await(ids[i], results[i], 1'b0);
+      check_count += 2;
+      if (results[0].status != RING_STATUS_RETRY)
+        fail($sformatf("DROP_COUNT of node 3 answered %0d, expected retry", results[0].status));
+      if (other == 0 && (results[2].status != RING_STATUS_DONE || results[2].words[1] != scoreboard::drop_count[2]))
+        fail($sformatf("DROP_COUNT of node 3 after a request to node 4 answered %0d with %h, expected done with %h",
+                       results[2].status, results[2].words[1], scoreboard::drop_count[2]));
+      if (other == 1 && results[2].status != RING_STATUS_RETRY)
+        fail($sformatf("DROP_COUNT of node 3 after a STATUS read of node 3 answered %0d, expected retry",
+                       results[2].status));
+    end
+    clear_snapshot(3);
+  endtask
+
+  // scan shift with a request held in a crossing, then both resets as at power-up. Shift loads every gated
+  // register, so nothing at the pins is judged from the first shift edge until the resets.
+  task automatic scan_shift();
+    install_t list [$];
+    ring_result_t result;
+    int connection;
+    int retries;
+    ccb_t ccb;
+
+    // a field update waiting for admission holds node 1
+    connection = connection_id(0, 1010);
+    install(connection, stimulus::random_established());
+    for (int i = 0; i < 4; i++) begin
+      ccb = stimulus::random_established();
+      stimulus::peer_from_ccb(connection_id(0, 1011 + i), ccb);
+      list.push_back('{connection: 13'(connection_id(0, 1011 + i)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    set_ready(STREAM_CMD0, READY_LOW, 0);
+    for (int i = 0; i < 12; i++)
+      send(i % 2, stimulus::data_segment(connection_id(0, 1011 + i % 4), 0));
+    cycles(80);
+    field_update_call(connection, UPDATE_RCV_WND, 1'b0, 32'd10, retries);
+    ring_await(stimulus::ring_post(4'd1, RING_REG_READ, REG_STATUS, '0, 1, 0, 1'b0), result, 1'b0);
+    check_count++;
+    if (result.status != RING_STATUS_DONE || !result.words[1][1])
+      fail($sformatf("STATUS of node 1 before scan shift answered %0d with %h, expected its crossing busy",
+                     result.status, result.words[1]));
+
+    // installs to the other engines in flight as shift starts
+    for (int engine = 1; engine < ENGINES; engine++)
+      void'(stimulus::ring_post(4'(1 + engine), RING_CCB_INSTALL, 20'd1010,
+                                stimulus::ccb_payload(stimulus::random_established()), 6, 0, 1'b0));
+    ring_cycles(20);
+
+    // shift
+    for (int stream = 0; stream < 3; stream++)
+      set_ready(stream, READY_LOW, 0);
+    scan_loaded = 1'b1;
+    shift_clocks = 1'b1;
+    ring_cycles(2);
+    scan_en = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      @(negedge clk_core);
+      scan_in = SCAN_CHAINS'(random32());
+    end
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    scan_in = '0;
+    ring_cycles(2);
+    shift_clocks = 1'b0;
+    ring_cycles(2);
+
+    // power-up resets, then registers and traffic
+    startup();
+    wait_core_ready();
+    reg_expect(0, REG_ID, 32'hff, 32'h80);
+    reg_expect(0, REG_BAD_ENGINE_COUNT0, 32'hffff_ffff, 32'd0);
+    list.delete();
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      ccb = stimulus::random_established();
+      stimulus::peer_from_ccb(connection_id(engine, 1020), ccb);
+      list.push_back('{connection: 13'(connection_id(engine, 1020)), ccb: ccb});
+    end
+    install_batch(list, retries);
+    for (int i = 0; i < 6; i++)
+      for (int engine = 0; engine < ENGINES; engine++)
+        send((i + engine) % 2, stimulus::data_segment(connection_id(engine, 1020), 0));
+    settle("traffic after scan shift");
+    for (int engine = 0; engine < ENGINES; engine++) begin
+      reg_expect(1 + engine, REG_SEG_COUNT, 32'hffff_ffff, scoreboard::seg_count[engine]);
+      ccb_check(connection_id(engine, 1020));
+    end
   endtask
 
   // the send window follows new acks and in-order segments only

@@ -289,7 +289,6 @@ module six_engines_tb;
   // core-side register read
   task automatic reg_read(int node, logic [19:0] address, output logic [1:0] status, output logic [31:0] data);
     ring_result_t result;
-    ring_call(4'(node), RING_REG_READ, REG_STATUS, '0, result);
     for (int attempt = 0; attempt < RING_TRIES; attempt++) begin
       ring_call(4'(node), RING_REG_READ, address, '0, result);
       status = result.status;
@@ -308,6 +307,22 @@ module six_engines_tb;
       fail($sformatf("read of node %0d register %h answered %0d", node, address, status));
     else if ((data & mask) != expected)
       fail($sformatf("node %0d register %h reads %h, expected %h", node, address, data, expected));
+  endtask
+
+  // a read that fetches, and its repeat
+  task automatic read_pair(int node, logic [19:0] address, logic [31:0] expected, string where);
+    ring_result_t result;
+    ring_call(4'(node), RING_REG_READ, address, '0, result);
+    check_count++;
+    if (result.status != RING_STATUS_RETRY)
+      fail($sformatf("%s: read of node %0d register %h answered %0d with %h, expected retry", where, node, address,
+                     result.status, result.words[1]));
+    repeat (20) @(posedge clk_ring);
+    ring_call(4'(node), RING_REG_READ, address, '0, result);
+    check_count++;
+    if (result.status != RING_STATUS_DONE || result.words[1] != expected)
+      fail($sformatf("%s: repeated read of node %0d register %h answered %0d with %h, expected done with %h", where,
+                     node, address, result.status, result.words[1], expected));
   endtask
 
   task automatic install(int connection, ccb_t ccb);
@@ -495,6 +510,18 @@ module six_engines_tb;
       fail($sformatf("%0d BAD_ENGINE events for %0d dropped descriptors", bad_events, bad_sent[0] + bad_sent[1]));
     reg_expect(0, REG_BAD_ENGINE_COUNT0, 32'hffff_ffff, bad_sent[0]);
     reg_expect(0, REG_BAD_ENGINE_COUNT1, 32'hffff_ffff, bad_sent[1]);
+
+    // the done answer takes the top's snapshot with it, so the same read after more drops fetches again
+    for (int port = 0; port < 2; port++) begin
+      logic [19:0] address;
+      address = port == 0 ? REG_BAD_ENGINE_COUNT0 : REG_BAD_ENGINE_COUNT1;
+      read_pair(0, address, bad_sent[port], "before the drops");
+      for (int i = 0; i < 3; i++)
+        send(port, bad_descriptor(i), 1'b1);
+      settle("drops between two reads", 1'b0);
+      repeat (50) @(posedge clk_ring);
+      read_pair(0, address, bad_sent[port], "after the drops");
+    end
 
     // dropped two beats behind two beats that wait in the window, their timestamp in the extension beat
     for (int port = 0; port < 2; port++)
