@@ -46,8 +46,41 @@ estimate_parasitics -placement
 # The engines' clock pins are sinks whose models carry their own insertion
 # delay, so the tree reaches them early by that much and the flops behind
 # them are clocked with the top's own registers.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS)
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# the nets behind the ring clock's gates, found while their clock pins are
+# still on the port's net
+proc gated_nets_of {clock_net} {
+  global block
+  set nets {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [[$gate findITerm CLK] getNet]
+    if {$clock_pin eq "NULL" || [$clock_pin getName] ne $clock_net} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend nets [$gated getName] }
+  }
+  lsort $nets
+}
+set ring_gated [gated_nets_of clk_ring]
+puts "gated nets of clk_ring: [llength $ring_gated]"
+if {![llength $ring_gated]} { error "no clock gate found on net clk_ring" }
+
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS)
+
+# The ring clock's tree is built again on its own. Built with the core
+# clock, it takes the core clock's transition aim, which in the ring clock's
+# sparse tree stacks buffers on the branch to the ring output: the engines'
+# ring pins were reached at 386 to 426 ps and the latest ring register at
+# 597.7 ps at SS, over the specification's insertion limit of 588 ps. Built
+# alone, its gated branches first and then the port's net, with clock
+# transitions of up to 75 ps, the latest ring register came at 544.1 ps and
+# the core clock's tree kept its build. The constraints are read again after
+# it, so the 75 ps aim ends with the tree.
+set_max_transition 75 -clock_path [all_clocks]
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS) -clk_nets $ring_gated
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$::env(CTS_OPTIONS) -clk_nets clk_ring
+read_constraints
 
 # Scan chains follow the leaves of the tree. Neighbours in a chain that hang
 # on one leaf see no skew, so the shift path from each QN to the next SI
