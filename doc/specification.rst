@@ -104,8 +104,13 @@ Clock trees
 
 Each level builds its own trees. The engine's Liberty views carry its clock
 insertion, and the top's tree clocks each engine's clock pin early by that
-amount, so that the engines' registers arrive with the top's. The limits below
-are at SS and FF on the extracted layout.
+amount, so that the engines' registers arrive with the top's. At the top the
+ring clock's tree is built after the core clock's and apart from it, its
+gated branches first, with clock transitions of up to 75 ps against the core
+clock's 60 ps. The ring clock has 176 sinks across the die, and with the core
+clock's aim its tree stacked buffers on the way to the ring output and missed
+the arrival limit below. The limits below are at SS and FF on the extracted
+layout.
 
 .. list-table::
    :header-rows: 1

@@ -261,3 +261,43 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,208 cells
      - run E (all three tops OPEN on ``tool:`` rows alone)
+   * - 2026-12-22 9dee7f6
+     - engine, eco1, eco2
+     - make signoff of all revisions, every layout new (run F)
+     - +48.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,503 to 22,667 cells
+     - run F (three engines PASS)
+   * - 2026-12-22 9dee7f6
+     - top, eco1, eco2
+     - make signoff of all revisions, every layout new (run F)
+     - +134.7
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 61,105 cells
+     - run F (tops OPEN on ``tool:`` rows; the own clock check fails on ``clk_ring`` insertion, 597.7 ps)
+   * - 2026-12-22 9dee7f6
+     - top
+     - probe: ring clock tree built again, flow summary
+     - +81.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 61,957 cells
+     - probe beside run F, outside the project (``clk_ring`` 544.1 ps, ``clk_core`` 586.6 ps)
+   * - 2026-12-22 c8cfa14
+     - top
+     - the probe's ring clock tree in the top's clock tree stage, main build
+     - +81.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 61,957 cells
+     - main build, flow summary (``make check-clocks-top`` passes: ``clk_ring`` 544.1 ps, ``clk_core`` 586.6 ps at SS)
