@@ -3,8 +3,10 @@
 # included, and honour no OVERLAP outline. A CLASS RING macro may hold other
 # cells inside its box, so the view declares the engine as one, and its
 # obstructions are rewritten to cover the L on M1 to M6 and nothing above,
-# which leaves the notch and M7 to M9 to the top.
-lassign $argv lef_file outline_def view_file
+# which leaves the notch and M7 to M9 to the top. The engine's own wires
+# near its edges (engine_edge_shapes.py, from its GDS) are obstructed on top
+# of that, since the strips left open for the pins would hide them.
+lassign $argv lef_file outline_def view_file edge_file
 
 # the L from the outline in the engine's DEF
 set channel [open $outline_def]
@@ -128,6 +130,22 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
   dict set obstructions $layer $boxes
 }
 
+# the engine's wires near its edges, none of them on a pin; an empty list
+# where the view is written from the estimate, which has no wires
+set edge_count 0
+if {$edge_file ne ""} {
+  set channel [open $edge_file]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(M[456]) ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)$} $line -> layer x1 y1 x2 y2]} {
+      error "$edge_file: cannot read '$line'"
+    }
+    dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
+    incr edge_count
+  }
+  close $channel
+}
+
 # everything but the class and the obstructions as written
 set out [open $view_file w]
 set skip 0
@@ -154,4 +172,4 @@ foreach line [split $lef \n] {
   puts $out $line
 }
 close $out
-puts [format "engine view %.3f x %.3f um, notch corner at %.3f %.3f um, %d pin strips" $width $height $notch_x $notch_y [dict size $strips]]
+puts [format "engine view %.3f x %.3f um, notch corner at %.3f %.3f um, %d pin strips, %d edge wires" $width $height $notch_x $notch_y [dict size $strips] $edge_count]

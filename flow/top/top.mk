@@ -13,6 +13,8 @@ TOP_ENGINE_LEF := $(shell head -n 1 $(ENGINE)/ABSTRACT_READY)
 TOP_ENGINE_OUTLINE := $(ENGINE)/10_detail_place.def
 TOP_ENGINE_LIB := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine_ss.lib)
 TOP_ENGINE_LIB_FAST := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine_ff.lib)
+TOP_ENGINE_GDS := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine.gds)
+TOP_ENGINE_EDGES := $(TOP)/rxe_engine_edges.txt
 else
 TOP_ENGINE_LEF := $(TOP)/rxe_engine_estimate.lef
 TOP_ENGINE_OUTLINE := $(TOP)/rxe_engine_estimate.def
@@ -24,9 +26,17 @@ $(TOP)/rxe_engine_estimate.lef $(TOP)/rxe_engine_estimate.def &: flow/top/engine
 	mkdir -p $(TOP)
 	tclsh flow/top/engine_estimate.tcl $(TOP)/rxe_engine_estimate.lef $(TOP)/rxe_engine_estimate.def
 
-$(TOP_ENGINE_VIEW): $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) flow/top/engine_view.tcl
+$(TOP_ENGINE_VIEW): $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) $(TOP_ENGINE_EDGES) flow/top/engine_view.tcl
 	mkdir -p $(TOP)
-	tclsh flow/top/engine_view.tcl $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) $@
+	tclsh flow/top/engine_view.tcl $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) $@ $(TOP_ENGINE_EDGES)
+
+# the engine's wires within 0.3 um of its edges (the strips the view opens
+# reach 0.242 um in, and the end-of-line rule of M4 reaches 0.04 um)
+ifneq ($(TOP_ENGINE_GDS),)
+$(TOP_ENGINE_EDGES): $(TOP_ENGINE_GDS) $(TOP_ENGINE_OUTLINE) flow/top/engine_edge_shapes.py
+	mkdir -p $(TOP)
+	$(PYTHON_EXE) flow/top/engine_edge_shapes.py $(TOP_ENGINE_GDS) $(TOP_ENGINE_OUTLINE) 0.3 $@
+endif
 
 # top layout, one database and DEF for each stage
 TOP_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN=rxe_top \
@@ -85,7 +95,6 @@ top-route: $(TOP)/13_detail_route.odb
 top-final: $(TOP)/14_final.odb $(TOP)/14_final.v
 
 # GDS of the top, with the engine's own layout in each of its instances
-TOP_ENGINE_GDS := $(wildcard $(dir $(TOP_ENGINE_LEF))rxe_engine.gds)
 TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(TOP_ENGINE_VIEW)
 TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -1,0 +1,70 @@
+"""The engine's wires near its edges, for the top's view of the engine.
+
+The top's view leaves a strip along each edge that carries pins open on the
+pins' layers, so that the top's wires reach the pins. The engine's own wires
+in that strip are not in its abstract, so the top's router would not keep
+its spacing from them. This writes every shape of the engine's GDS on M4,
+M5 and M6 that lies within DEPTH of the L's outline and touches no signal
+pin, clipped to that band, as 'LAYER x1 y1 x2 y2' lines in microns in the
+engine's own coordinates. The view turns them into obstructions.
+
+usage: engine_edge_shapes.py ENGINE.gds OUTLINE.def DEPTH OUT
+"""
+import re
+import sys
+
+import klayout.db as db
+
+LAYERS = {"M4": 40, "M5": 50, "M6": 60}
+DRAWING = 0
+PIN = 251
+
+
+def outline_of(def_file):
+    text = open(def_file).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    area = re.search(r"DIEAREA\s+([^;]*);", text)
+    if not units or not area:
+        sys.exit(f"{def_file}: no UNITS or DIEAREA line")
+    numbers = [int(n) for n in re.findall(r"-?\d+", area.group(1))]
+    points = list(zip(numbers[0::2], numbers[1::2]))
+    if len(points) != 6:
+        sys.exit(f"{def_file}: the outline has {len(points)} corners, an L has 6")
+    return int(units.group(1)), points
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit(__doc__)
+    gds, def_file, depth, out = sys.argv[1], sys.argv[2], float(sys.argv[3]), sys.argv[4]
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    dbu = layout.dbu
+    units, points = outline_of(def_file)
+    outline = db.Region(db.Polygon([db.Point(round(x / units / dbu), round(y / units / dbu)) for x, y in points]))
+    band = outline - outline.sized(-round(depth / dbu))
+    lines = []
+    for name, number in LAYERS.items():
+        drawing = layout.find_layer(number, DRAWING)
+        if drawing is None:
+            sys.exit(f"{gds}: no {name} drawing layer ({number}/{DRAWING})")
+        metal = db.Region(top.begin_shapes_rec(drawing)).merged()
+        pin_layer = layout.find_layer(number, PIN)
+        pins = db.Region(top.begin_shapes_rec(pin_layer)) if pin_layer is not None else db.Region()
+        # a pin's own net continues inward from the pin: the top's wire to
+        # the pin may touch it, so it is left out
+        free = metal.not_interacting(pins)
+        for polygon in (free & band).merged().each():
+            for piece in polygon.decompose_trapezoids():
+                box = piece.bbox()
+                if piece.num_points() != 4 or piece.area() != box.area():
+                    sys.exit(f"{gds}: a {name} shape near the edge at {box} is not rectangular")
+                lines.append(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}")
+    with open(out, "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+    print(f"{len(lines)} engine shapes within {depth} um of the edge, on no pin, written to {out}")
+
+
+if __name__ == "__main__":
+    main()
