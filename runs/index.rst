@@ -301,3 +301,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 61,957 cells
      - main build, flow summary (``make check-clocks-top`` passes: ``clk_ring`` 544.1 ps, ``clk_core`` 586.6 ps at SS)
+   * - 2026-12-22 c8cfa14
+     - engine, eco1, eco2
+     - make signoff of all revisions, every layout new (run G)
+     - +48.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,503 to 22,667 cells
+     - run G (three engines PASS)
+   * - 2026-12-22 c8cfa14
+     - top, eco1
+     - make signoff of all revisions, every layout new (run G)
+     - +125.8
+     - 0
+     - +4.9
+     - 0
+     - 2
+     - 61,957 cells
+     - run G (tops FAIL on ``drc``: M4.S.2 at engine 0's west edge; own checks 10 of 10, ``clk_ring`` 544.1 ps)
