@@ -16,62 +16,45 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Release 1.0 is commit e240c5a. Release 1.1 is commit f9d8ac1: the base top
-relaid with two fixes (the ring clock's tree, record 2026-12-21-ring-clock;
-slew on the routed top, record 2026-12-21-top-slew). The engine and both
-revisions are unchanged since 1.0, and no layout has changed since 1.1: the
-later commits add run records, a pending row, a report excerpt target,
-one timing session at a time for the own checks in `make signoff`, and
-documents. The RTL of the base is frozen at commit f994c14 (specification,
-section RTL freeze), and each revision is a patch in `eco/` that make
-applies to a copy of it.
+The RTL of the base is frozen at commit 316a307 (specification, section RTL
+freeze), which mends three faults of the register ring's node, the one
+module in every engine and in the top: a read repeated after its done
+answer was answered from the old snapshot, a repeat whose packet met a core
+reset was answered done during the scrub, and the node's assertions fired
+in scan shift. The bench tests each (commit 9dee7f6). Each revision is a
+patch in `eco/` that make applies to a copy of the RTL. Releases 1.0
+(e240c5a) and 1.1 (f9d8ac1) were laid out before that change and carry the
+ring node's faults; there is no release since.
 
-Run E, one `make signoff` of all three revisions in a fresh clone of commit
-72fd9a6 with an empty build folder, on a machine that held no earlier build
-of the project, ran to its end (13:20 to 19:06, 5 h 46 min, record
-2026-12-21-run-e). Every layout was built anew, and every figure of its
-reports' excerpts is run D's to the last digit. Its verdicts:
+Every layout has been built anew from the mended RTL. The layout of record
+is that of commit 5faeb18: the engine and its revisions as since 9dee7f6, the
+top's ring clock tree built on its own (c8cfa14), and the top's view of the
+engine obstructing the engine's own wires near its edges (5faeb18). Its
+sign-off, run H (`make signoff SIGNOFF_OPTIONS=--record` in a fresh clone of
+commit e951ad6 with an empty build folder, started 15:59), is running; until
+its verdicts are here, nothing of this layout is signed off.
 
-- **Engine, base, eco1 and eco2: SIGNOFF PASS** (28, 29 and 29 checks
-  passed in run D; in run E 27, 28 and 28, with the lock check passing in a
-  run of its own, since the specification's locked limits were put beside
-  the clone after these runs had started). Each revision is an ECO on the
-  routed engine that keeps its pins, outline and clock tree (frozen check, 5
-  of 5 items), adds 133 and 154 cells and moves none, and is proved equal to
-  its resynthesized RTL and to its RTL. The engine's LEF is byte for byte
-  the base's, so the top is not laid out again. With the release bars
-  (`--release`): PASS for the base (29 checks), eco1 and eco2 (30 each) on
-  run D's build.
-- **Top, base: SIGNOFF OPEN, with only `tool:` rows open** (25 checks
-  passed; power, IR and port skew open on their rows; DRC, LVS, routing,
-  electrical, slack, equivalence and the RTL check pass), as in runs C and
-  D: setup +96.2 ps at SS and hold +3.6 ps at FF in functional mode, shift
-  setup +511.5 ps. Its block-view run passes power (381.0 mW) and IR (1.28%
-  VDD, 1.21% VSS), and leaves macros open on the overlap row alone.
-- **Tops of eco1 and eco2: SIGNOFF OPEN, with only `tool:` rows open**: the
-  base's three and the revision's frozen row. A revision's top is the
-  base's routed top, which is also the start its `[frozen]` table names,
-  and the frozen check stops on "frozen.start is the final layout itself";
-  the revision's make, which stops unless the revision engine's LEF is the
-  base's byte for byte, stands in. Every other check is as the base's (24
-  passed for eco1, whose lock check passed in a run of its own, and 25 for
-  eco2): the same timing to the last digit, equivalence with the revision's
-  resynthesized top and the RTL check against its RTL (17,611 registers,
-  424 outputs each), gatesim 22 of 22 and 24 of 24. Their block-view runs
-  pass power (381.2 and 381.3 mW) and IR (1.28% VDD, 1.21% VSS).
-- **Own checks: all ten pass for each revision** (`make checks`,
-  `checks-eco1`, `checks-eco2`): scan shift through every chain of both
-  levels, flat timing, utilization, channels, SLVT share, both clock trees,
-  IR split and the reserves for the ECOs. In run E the own checks of the
-  base and eco1 lost one timing session each to the kernel's out-of-memory
-  killer (four timing sessions of 5.6 GB beside a top run), so the call
-  ended with status 2; both passed when run again in the same build with
-  one session at a time, with run D's figures, and `make signoff` now runs
-  them that way (commit d1913b1).
-- Release runs (`--release`) of the three tops were not made; the release
-  bars allow no open row, so each would fail while its `tool:` rows stand.
+- Run G (c8cfa14, record 2026-12-22-run-g): **engines, base, eco1 and eco2:
+  SIGNOFF PASS** (28, 29, 29 checks); **tops of the base and eco1: SIGNOFF
+  FAIL** on `drc` alone besides their `tool:` rows: two M4 end-of-line
+  markers (M4.S.2) between a top wire end and an engine wire end at engine
+  0's west edge, which the top's view of the engine did not show. The eco2
+  top had no verdict when the machine was replaced. The own checks passed
+  10 of 10 for the base and eco2, the top's clock insertion among them.
+- Run F (9dee7f6, record 2026-12-22-run-f): engines PASS; the base and eco1
+  tops OPEN on their `tool:` rows alone; the own clock check failed on the
+  ring clock's insertion at the top (597.7 ps against 588), which c8cfa14
+  mends.
+- Main build at 5faeb18 (flow summary of the routed top): router markers 0,
+  setup +127.2 ps at SS, hold +4.8 ps at FF, 62,482 cells; `make
+  check-clocks-top` passes (latest `clk_core` register 557.4 ps and
+  `clk_ring` 550.4 ps at SS against 588; the engines' registers 26.0 ps
+  before the top's mean against 30).
 
-Figures below name the run that produced them. "Run E" is above. "Run D"
+The table below is from run D (commit 1666721), before the ring node's
+mend; its rows are renewed from run H when it ends.
+
+Figures below name the run that produced them. "Run E" is `make signoff` of all three revisions in a fresh clone of commit 72fd9a6 (record 2026-12-21-run-e), with run D's figures to the last digit. "Run D"
 is `make signoff SIGNOFF_OPTIONS=--record` in a fresh clone of commit
 1666721 (5 h 59 min, record 2026-12-21-run-d), whose figures run E gives
 again to the last digit; its tops of eco1 and eco2 failed on the frozen
@@ -109,6 +92,9 @@ with excerpts of every configuration's report from run E in
 | gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, run D |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
 | cells, engine / top | estimate 24,000 / 16,000 | 15,939 / 31,276 synthesized; 22,369 / 62,208 routed | 22,462 routed; top as base | 22,546 routed; top as base | synthesis and layout, run D |
+
+The lists that follow describe run E's layout (commit 72fd9a6), before the
+ring node's mend, and are renewed from run H.
 
 Closed: specification, interface, review tables of the plan and of the
 revisions, reference model, Murphi models, RTL (frozen), testbench,
