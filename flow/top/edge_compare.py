@@ -1,0 +1,95 @@
+"""A revision's engine wires near its edges against the base's.
+
+A revision's top is the base's routed top, whose router kept its spacing
+from the base engine's wires near the edges (engine_edge_shapes.py) and from
+the obstructions of its view of the engine. A wire that the revision adds
+there is safe only where the view obstructed it already, and far enough
+inside that obstruction that no wire of the top comes near: this fails when
+an added shape comes within MARGIN of a place that the view leaves open.
+
+usage: edge_compare.py BASE_EDGES REVISION_EDGES VIEW.lef OUTLINE.def MARGIN
+"""
+import re
+import sys
+
+import klayout.db as db
+
+DBU = 0.001
+
+
+def box(x1, y1, x2, y2):
+    return db.Box(round(float(x1) / DBU), round(float(y1) / DBU), round(float(x2) / DBU), round(float(y2) / DBU))
+
+
+def read_edges(path):
+    shapes = set()
+    for number, line in enumerate(open(path), 1):
+        if not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 5 or not re.fullmatch(r"M[456]", fields[0]):
+            sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
+        shapes.add((fields[0], *(f"{float(v):.3f}" for v in fields[1:])))
+    return shapes
+
+
+def read_outline(path):
+    text = open(path).read()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    area = re.search(r"DIEAREA\s+([^;]*);", text)
+    if not units or not area:
+        sys.exit(f"{path}: no UNITS or DIEAREA line")
+    numbers = [int(n) / int(units.group(1)) for n in re.findall(r"-?\d+", area.group(1))]
+    points = [db.Point(round(x / DBU), round(y / DBU)) for x, y in zip(numbers[0::2], numbers[1::2])]
+    if len(points) != 6:
+        sys.exit(f"{path}: the outline has {len(points)} corners, an L has 6")
+    return db.Region(db.Polygon(points))
+
+
+def read_obstructions(path):
+    text = open(path).read()
+    block = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.M | re.S)
+    if not block:
+        sys.exit(f"{path}: no OBS block")
+    regions = {}
+    layer = None
+    for line in block.group(1).splitlines():
+        found = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if found:
+            layer = found.group(1)
+            regions.setdefault(layer, db.Region())
+            continue
+        found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+        if found and layer:
+            regions[layer].insert(box(*found.groups()))
+        elif line.strip():
+            sys.exit(f"{path}: cannot read '{line.strip()}' in OBS")
+    return regions
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit(__doc__)
+    base = read_edges(sys.argv[1])
+    revision = read_edges(sys.argv[2])
+    outline = read_outline(sys.argv[4])
+    obstructions = read_obstructions(sys.argv[3])
+    margin = round(float(sys.argv[5]) / DBU)
+    added = sorted(revision - base)
+    failures = 0
+    for layer, *corners in added:
+        if layer not in obstructions:
+            sys.exit(f"{sys.argv[3]}: no obstruction on {layer}")
+        open_area = outline - obstructions[layer]
+        shape = db.Region(box(*corners))
+        near = shape.sized(margin) & open_area
+        verdict = "near an opening" if not near.is_empty() else "under the obstruction"
+        if not near.is_empty():
+            failures += 1
+        print(f"added {layer} {' '.join(corners)}: {verdict}")
+    print(f"{len(added)} shapes added, {len(base - revision)} removed, {failures} within {sys.argv[5]} um of an opening")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
