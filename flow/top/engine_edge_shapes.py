@@ -8,6 +8,14 @@ M5 and M6 that lies within DEPTH of the L's outline and touches no signal
 pin, clipped to that band, as 'LAYER x1 y1 x2 y2' lines in microns in the
 engine's own coordinates. The view turns them into obstructions.
 
+Around the inner end of each pin, within PIN_CLEARANCE of it, the engine's
+wires are left out. In the abstract a pin ends there, while in the layout
+the engine's wire goes on from it, so an obstruction there stands inside
+the end-of-line keep-out of the pin's end, and the sign-off's routing check
+counts each such pair (160 of them, all at inner ends of the notch's pins,
+run H). Beside a pin, between the edge and its inner end, the engine's wires
+stay obstructed: there a top wire can come end to end with one.
+
 usage: engine_edge_shapes.py ENGINE.gds OUTLINE.def DEPTH OUT
 """
 import re
@@ -18,6 +26,7 @@ import klayout.db as db
 LAYERS = {"M4": 40, "M5": 50, "M6": 60}
 DRAWING = 0
 PIN = 251
+PIN_CLEARANCE = 0.05
 
 
 def outline_of(def_file):
@@ -33,6 +42,38 @@ def outline_of(def_file):
     return int(units.group(1)), points
 
 
+def inner_ends(pins, points, dbu):
+    """Boxes of PIN_CLEARANCE around the end of each pin that lies deeper in the L."""
+    corners = [(x * dbu, y * dbu) for x, y in points]
+    edges = list(zip(corners, corners[1:] + corners[:1]))
+
+    def depth(x, y):
+        best = None
+        for (x1, y1), (x2, y2) in edges:
+            if x1 == x2:
+                along = min(max(y, min(y1, y2)), max(y1, y2))
+                distance = ((x - x1) ** 2 + (y - along) ** 2) ** 0.5
+            else:
+                along = min(max(x, min(x1, x2)), max(x1, x2))
+                distance = ((x - along) ** 2 + (y - y1) ** 2) ** 0.5
+            best = distance if best is None else min(best, distance)
+        return best
+
+    clearance = round(PIN_CLEARANCE / dbu)
+    zones = db.Region()
+    for pin in pins.each():
+        box = pin.bbox()
+        if box.width() >= box.height():
+            middle = (box.bottom + box.top) / 2 * dbu
+            end = max((box.left, box.right), key=lambda x: depth(x * dbu, middle))
+            zones.insert(db.Box(end - clearance, box.bottom - clearance, end + clearance, box.top + clearance))
+        else:
+            middle = (box.left + box.right) / 2 * dbu
+            end = max((box.bottom, box.top), key=lambda y: depth(middle, y * dbu))
+            zones.insert(db.Box(box.left - clearance, end - clearance, box.right + clearance, end + clearance))
+    return zones
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit(__doc__)
@@ -42,7 +83,8 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     units, points = outline_of(def_file)
-    outline = db.Region(db.Polygon([db.Point(round(x / units / dbu), round(y / units / dbu)) for x, y in points]))
+    outline_points = [(round(x / units / dbu), round(y / units / dbu)) for x, y in points]
+    outline = db.Region(db.Polygon([db.Point(x, y) for x, y in outline_points]))
     band = outline - outline.sized(-round(depth / dbu))
     lines = []
     for name, number in LAYERS.items():
@@ -55,7 +97,8 @@ def main():
         # a pin's own net continues inward from the pin: the top's wire to
         # the pin may touch it, so it is left out
         free = metal.not_interacting(pins)
-        for polygon in (free & band).merged().each():
+        near_pins = inner_ends(pins, outline_points, dbu)
+        for polygon in ((free & band) - near_pins).merged().each():
             for piece in polygon.decompose_trapezoids():
                 box = piece.bbox()
                 if piece.num_points() != 4 or piece.area() != box.area():
@@ -63,7 +106,7 @@ def main():
                 lines.append(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}")
     with open(out, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
-    print(f"{len(lines)} engine shapes within {depth} um of the edge, on no pin, written to {out}")
+    print(f"{len(lines)} engine shapes within {depth} um of the edge, on no pin and over {PIN_CLEARANCE} um from a pin's inner end, written to {out}")
 
 
 if __name__ == "__main__":
