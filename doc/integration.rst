@@ -38,7 +38,7 @@ of its own. ``make handoff-base`` writes the base alone.
      - the routed top with the engine's layout in each of its instances and
        the SRAMs as empty cells
      - GDS stream of the top's DEF with the cells' and the engine's GDS
-     - 298.8
+     - 295.9
    * - ``rxe_top.lef``
      - abstract of the whole top, CLASS BLOCK, M1 to M9 blocked over the die
      - ``write_abstract_lef``
@@ -52,15 +52,15 @@ of its own. ``make handoff-base`` writes the base alone.
      - routed netlist of the top, with the engines as instances of
        ``rxe_engine``
      - ``write_verilog``
-     - 8.6
+     - 8.5
    * - ``rxe_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's own wires
      - ``extract_parasitics``
-     - 182.3 each
+     - 177.0 each
    * - ``rxe_top_func.sdc``, ``rxe_top_shift.sdc``
      - constraints of each mode on the routed top
      - OpenSTA ``write_sdc``
-     - 0.47, 0.48
+     - 0.47, 0.45
    * - ``rxe_top.chains``
      - scan chains in shift order, one flop or engine a line
      - chain trace of the final stage
@@ -68,7 +68,7 @@ of its own. ``make handoff-base`` writes the base alone.
    * - ``rxe_engine.gds``
      - the routed engine, SRAMs as empty cells
      - GDS stream of the engine's DEF
-     - 62.8
+     - 63.0
    * - ``rxe_engine.lef``
      - abstract of the L, CLASS BLOCK
      - ``write_abstract_lef``, with the obstructions redrawn over the L
@@ -88,20 +88,19 @@ of its own. ``make handoff-base`` writes the base alone.
    * - ``rxe_engine_func.sdc``, ``rxe_engine_shift.sdc``
      - constraints of each mode on the routed engine
      - OpenSTA ``write_sdc``
-     - 0.36, 0.37
+     - 0.39, 0.36
    * - ``rxe_engine.chains``
      - scan chains in shift order
      - chain trace of the final stage
      - 0.18
 
-The top's sizes are those of ``make handoff`` in the main build at commit
-640c0ee (the layout of run C), and the engine's those of ``make
-handoff-base`` at commit e38cce5, whose engine is the same; ``make
-handoff`` in run E's build at commit 72fd9a6 wrote all 72 files again. The kit has
-one set of extraction rules, so the three SPEF files of a level hold the same
-extraction and differ only in name. Each timing model was written in a
-session with its corner alone, since a second corner would lend the model its
-clock-to-output times. The models were written from the functional
+The sizes are those of ``make handoff`` in the main build at commit
+1f20a28 (the layout of run I), which wrote all 72 files of the three
+revisions in 9 min 51 s at low priority beside run I's base top, in at most
+1.76 GB. The kit has one set of extraction rules, so
+the three SPEF files of a level hold the same extraction and differ only in
+name. Each timing model was written in a session with its corner alone,
+since a second corner would lend the model its clock-to-output times. The models were written from the functional
 constraints without the ports' driving cells, which a model would count into
 every arc, and with ``scan_en`` free, so that they keep the scan paths. The
 SRAMs have only a typical-corner view, which serves every corner with a 10%
@@ -114,15 +113,15 @@ netlist is the engine's view of the same revision. The SDC files name
 registers inside their level and apply to its netlist with its SPEF, not to
 the timing model.
 
-Each view of the base was read back at commit e38cce5. Both LEF files read
-in OpenROAD (``rxe_top`` 364.932 × 719.820 um with 991 signal and 2 supply
-pins, ``rxe_engine`` 167.400 × 167.400 um with 832 and 2), and the six
-Liberty files in OpenSTA. Each SDC was read in OpenSTA on its level's netlist
-and SS parasitics and gave the same setup and hold slack as the source
-constraints of that mode, for example +58.7 ps of setup in the engine's
-functional mode and +118.6 ps in the top's, with the engine's model in the
-top. Both GDS files read in KLayout
-with one top cell, and the top's holds eight instances of the engine.
+Each view of the base was read back from the main build at commit
+1f20a28. Both LEF files read in OpenROAD (``rxe_top`` 364.932 × 719.820 um
+with 991 signal and 2 supply pins, ``rxe_engine`` 167.346 × 167.400 um with
+832 and 2), and the six Liberty files in OpenSTA. Each SDC was read in
+OpenSTA on its level's netlist and SS parasitics and gave the same setup and
+hold slack as the source constraints of that mode, for example +40.1 ps of
+setup and +24.0 ps of hold in the engine's functional mode and +113.4 and
++19.1 ps in the top's, with the engine's model in the top. Both GDS files read in KLayout with one top cell,
+and the top's holds eight instances of the engine.
 
 Pins
 ====
@@ -131,7 +130,7 @@ Every top port is registered next to its pin. Signal pins are 0.024 um wide
 and 0.192 um deep, one on every second track (0.096 um), on M4 along the west
 and east edges and on M5 along the north edge. The south edge has no pins.
 Positions are the pins' centres in the block's frame, with the origin at its
-south-west corner, as laid out at commit e38cce5.
+south-west corner, as laid out at commit 1f20a28 (run I).
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +160,7 @@ south-west corner, as laid out at commit e38cce5.
        ``ring_in_data[31:0]``
      - north
      - M5
-     - x 92.412 to 95.676, over the west column
+     - x 92.364 to 95.628, over the west column
    * - ``scan_in[4:0]``, ``clk_ring``, ``rst_ring_n``, ``clk_core``,
        ``rst_core_n``, ``scan_en``
      - north
@@ -179,7 +178,7 @@ south-west corner, as laid out at commit e38cce5.
        ``ring_out_data[31:0]``
      - north
      - M5
-     - x 269.532 to 272.796, over the east column
+     - x 269.580 to 272.844, over the east column
    * - ``VDD``, ``VSS``
      - over the die
      - M9
@@ -213,21 +212,23 @@ Clocks and resets
      - 1.176 ns (850 MHz)
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 428 to 520 ps at SS and 268 to 341 ps at FF.
+       top's model 476 to 554 ps at SS and 298 to 344 ps at FF.
    * - ``clk_ring``
      - 8.0 ns (125 MHz), asynchronous to ``clk_core``
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 441 to 533 ps at SS and 282 to 342 ps at FF.
+       top's model 506 to 545 ps at SS and 324 to 348 ps at FF.
 
-The insertion figures are the models' minimum and maximum clock tree paths at
-their smallest input slew (``make handoff`` in the main build at commit
-640c0ee, the layout of run C). The latest register clock in the whole block,
-the engines' registers included, is 547.9 ps on ``clk_core`` and 532.1 ps on
-``clk_ring`` at SS against the specification's 588 ps, with the engines'
-registers 19.8 ps (core) and 15.1 ps (ring) before the top's mean
-(``make check-clocks-top``, run C, commit c9cb583). In shift mode both clock ports run at 10 ns and no path
-joins the two domains, since no scan chain mixes them.
+The insertion figures are the models' minimum and maximum clock tree paths
+of the rising edge, on which every register is clocked, at their smallest
+input slew (``make handoff`` in the main build at commit 1f20a28). The
+latest register clock in the whole block, the engines' registers included,
+is 594.6 ps on ``clk_core`` and 591.8 ps on ``clk_ring`` at SS, over the
+specification's 588 ps (see open items). The engines' registers are 16.6 ps
+(core) and 0.9 ps (ring) before the top's mean, within the 30 ps allowed
+(``make check-clocks-top``, run I). In shift mode both clock
+ports run at 10 ns and no path joins the two domains, since no scan chain
+mixes them.
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and active low, and each
 must be held low for at least 24 ns. Each enters a two-stage synchronizer of
@@ -296,17 +297,16 @@ bound lets it settle before the toggle can be seen.
 OpenSTA passes no rising clock edge through a clock gate whose test enable
 is held at 1. In shift mode it therefore leaves the paths launched by
 registers behind clock gates unconstrained, most of them shift paths into
-the next flop's scan input (4,614 endpoints in the engine and 21,871 in the
-top, read back at commit e38cce5), and the sign-off's timing check times
-them. The engine
-passed shift mode at +271.5 ps setup at SS (engine sign-off, commit
-c85226b).
+the next flop's scan input (4,612 endpoints in the engine and 21,871 in the
+top, read back in the main build at commit 1f20a28), and the sign-off's
+timing check times them. The engine passes shift mode at +286.6 ps setup at
+SS (engine sign-off, run H).
 
 Within the block the engine's ports take 40% of each period as external
 delay (470 ps on the core and 3.2 ns on the ring, 4.0 ns in shift mode), as
 the specification derives in section "Engine boundary". Flat timing across
-both levels gives +58.7 ps setup at SS and +5.1 ps hold at FF in functional
-mode (``make check-flat-timing``, run C).
+both levels gives +40.1 ps setup at SS and +5.1 ps hold at FF in functional
+mode (``make check-flat-timing``, run I).
 
 Power grid, bumps and IR drop
 =============================
@@ -382,36 +382,33 @@ testbench's sustained workload.
      - 0.5%
      - 0.24%
      - 0.23%
-     - engine sign-off, run C (c9cb583)
+     - engine sign-off, run H (93615e5)
    * - top grid, engines as blocks
      - 2.5%
      - 1.28%
-     - 1.21%
-     - top power and IR with the engine's view as a block, run C (c9cb583)
+     - 1.33%
+     - top power and IR with the engine's view as a block, run I (1f20a28)
    * - both levels
      - 3%
      - 1.52%
-     - 1.44%
-     - ``make check-ir-split``, run C
+     - 1.56%
+     - ``make check-ir-split``, run I
 
-The top's power in that run is 381.0 mW at TT on the workload, each engine
-counted at the 46.6 mW of its own sign-off run; with the revisions' engines
-it is 381.2 mW (eco1) and 381.3 mW (eco2), and the drop the same to 0.01%
-(block-view runs of run D, where ``make check-ir-split`` gives 1.52% and
-1.44% for the base, 1.52% and 1.44% for each revision). Runs C and D are
-``make signoff`` calls of the README on the present grid and layout, with
-the same figures for the base.
+The top's power in that run is 380.9 mW at TT on the workload, each engine
+counted at the 46.6 mW of its own sign-off run. On the layout of run H the
+revisions' engines gave 381.1 mW (eco1) and 381.3 mW (eco2), with the same
+drop to 0.01%.
 
 The engine's L-shaped view
 ==========================
 
-The engine is an L of 167.40 × 167.40 um less its notch of 58.59 × 66.96 um,
-which lies at the north-east corner in the engine's own frame and belongs to
-the top. The eight engines are placed as below, and the notches of rows 0
-and 1 and of rows 2 and 3 face each other across the channel between the
-rows, forming pocket A (group A, engines 0 to 3) and pocket B (group B,
-engines 4 to 7). The channels between engines are 9.72 um wide
-(``make check-channels``, run C).
+The engine is an L of 167.346 × 167.400 um less its notch of 58.590 ×
+66.960 um, which lies at the north-east corner in the engine's own frame and
+belongs to the top. The eight engines are placed as below (run I), and the
+notches of rows 0 and 1 and of rows 2 and 3 face each other across the
+channel between the rows, forming pocket A (group A, engines 0 to 3) and
+pocket B (group B, engines 4 to 7). The channels between engines are 9.720 um wide between the rows and 9.828 um
+across the spine (``make check-channels``, run I).
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +423,7 @@ engines 4 to 7). The channels between engines are 9.72 um wide
      - MX
      - south-east
    * - ``engine_slot[1].engine_core``
-     - 187.488, 542.160
+     - 187.542, 542.160
      - R180
      - south-west
    * - ``engine_slot[2].engine_core``
@@ -434,7 +431,7 @@ engines 4 to 7). The channels between engines are 9.72 um wide
      - R0
      - north-east
    * - ``engine_slot[3].engine_core``
-     - 187.488, 365.040
+     - 187.542, 365.040
      - MY
      - north-west
    * - ``engine_slot[4].engine_core``
@@ -442,7 +439,7 @@ engines 4 to 7). The channels between engines are 9.72 um wide
      - MX
      - south-east
    * - ``engine_slot[5].engine_core``
-     - 187.488, 187.920
+     - 187.542, 187.920
      - R180
      - south-west
    * - ``engine_slot[6].engine_core``
@@ -450,7 +447,7 @@ engines 4 to 7). The channels between engines are 9.72 um wide
      - R0
      - north-east
    * - ``engine_slot[7].engine_core``
-     - 187.488, 10.800
+     - 187.542, 10.800
      - MY
      - north-west
 
@@ -479,7 +476,11 @@ The placers and the placement check of the layout tool take the whole
 bounding box of a CLASS BLOCK macro as occupied, notch included. The top is
 therefore laid out with the CLASS RING view, whose obstructions cover the L
 on M1 to M6 and leave the notch and M7 to M9 to the top, so that the top's
-cells are placed in the notch and its wires cross the engines on M7. The
+cells are placed in the notch and its wires cross the engines on M7. Along
+each edge that carries pins the view leaves the pins' layer open to just
+past the pins, and obstructs there the engine's own wires within 0.3 um of
+the edge, taken from its GDS, except within 0.05 um of a pin's inner end; a
+revision's make stops if its engine adds a wire near such an opening. The
 grid generator joins only block macros, so the top's power stage turns the
 engine into a block while it builds the grid and back into a ring after.
 
@@ -523,13 +524,13 @@ inverting output, so the data are inverted once at every flop.
    * - 0
      - core
      - 4,363
-     - 938
-     - 11,867
+     - 940
+     - 11,883
    * - 1
      - core
      - 4,360
-     - 942
-     - 11,896
+     - 940
+     - 11,880
    * - 2
      - core
      - 4,360
@@ -547,14 +548,14 @@ inverting output, so the data are inverted once at every flop.
      - 2,432
 
 The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` of the
-base. In eco1 engine chain 0 takes the revision's 9 new flops (947), and in
-eco2 its 11 more (958), so top chain 0 grows by 72 and 160 flops. Each line
-of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
+base at commit 1f20a28. In eco1 engine chain 0 takes the revision's 9 new flops
+(949), and in eco2 its 11 more (960), so top chain 0 grows by 72 and 160
+flops. Each line of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
-gives each engine chain's flops in the same way. A shift through every chain
-was simulated on the final netlists of both levels (``make check-scan-engine``
-and ``check-scan-top`` in runs C and D; for each revision in run D, with
-its engine inside the top).
+gives each engine chain's flops in the same way. A shift through every chain was simulated on the final netlists of both
+levels (``make check-scan-engine`` and ``check-scan-top``: for the base in
+run I; for eco1 and eco2, with their engines inside the top, on run F's
+layout only).
 
 Revisions
 =========
@@ -567,20 +568,18 @@ Revisions
      - engine
      - state
    * - base
-     - as released, without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (runs C, D and E); top SIGNOFF OPEN on its
-       ``tool:`` rows alone (runs C, D and E)
+     - without the RFC 5961 mitigations
+     - engine SIGNOFF PASS (run H); top SIGNOFF OPEN on its ``tool:`` rows
+       alone (run I)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (133 cells added, none moved; runs D and E, and
-       with the release bars on run D's build); top SIGNOFF OPEN in run E on
-       ``tool:`` rows alone: the base's three and the revision's frozen row
-       (see open items), with every other check as the base's
+     - engine SIGNOFF PASS (125 cells added, none moved, run H); top not
+       signed off on the layout of record
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - engine SIGNOFF PASS (154 cells added on eco1, none moved; runs D and
-       E, and with the release bars on run D's build); top as eco1's in run E
+     - engine SIGNOFF PASS (147 cells added on eco1, none moved, run H);
+       top in sign-off on the layout of record (run I)
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -603,9 +602,12 @@ TS_CONTROL (0x00030) reads back as 1 in eco2 alone.
 Open items
 ==========
 
-The items below are open in the sign-off's pending list. Those marked
-``tool:`` are places where the sign-off command cannot serve this design,
-each with a check of the project that stands in for it.
+The first item below is a miss of the specification's clock insertion,
+found by the project's own clock check, and the second the revisions' tops,
+not yet signed off on the layout of record. The others are open in the
+sign-off's pending list. Those marked ``tool:`` are places where the
+sign-off command cannot serve this design, each with a check of the project
+that stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -613,35 +615,47 @@ each with a check of the project that stands in for it.
 
    * - item
      - state
+   * - insertion of ``clk_core`` and ``clk_ring`` at SS
+     - Missed. ``make check-clocks-top`` finds the latest register of the
+       block at 594.6 ps on ``clk_core`` (a dispatch flop of the top) and
+       591.8 ps on ``clk_ring`` (the ring reset synchronizer) at SS against
+       588 ps (run I). The layout before, at 5faeb18, gave 557.4 and 550.4
+       ps; the tree's insertion moves by some 40 ps with small changes of
+       placement.
+   * - tops of eco1 and eco2
+     - The eco2 top's sign-off on the layout of record was under way (run
+       I); the eco1 top's has not been run on it. On the layout of 93615e5
+       the eco1 top failed the routing check alone besides its ``tool:``
+       rows (run H), on the fault that commit 1f20a28 mends and that the
+       base top's run I passes.
    * - ``rxe_top*-ring:power:run``, ``rxe_top*-ring:ir:run``
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power
        from it. The run with the engine's view as a block stands in and
-       passes (381.0 mW, 1.28% on VDD and 1.21% on VSS, run C).
+       passes (380.9 mW, 1.28% on VDD and 1.33% on VSS, run I).
    * - ``rxe_top*-block:macros:overlap``
      - ``tool:`` With the block view the macros check judges each engine by
-       its bounding box, which holds the top's cells in the notch (855,299
-       overlaps, every one a top cell in a notch). Its other items pass:
-       placement inside the die and on the grid, the engine's supply pins,
-       and the agreement of its LEF, Liberty and model.
+       its bounding box, which holds the top's cells in the notch (855,062
+       overlaps, every one a top cell in a notch, run I). Its other items
+       pass: placement inside the die and on the grid, the engine's supply
+       pins, and the agreement of its LEF, Liberty and model.
    * - ``rxe_top*-ring:clocks:port_skew/func/SS/clk_core``, and the same at
        TT and FF
      - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
        the RTL does, and the port-skew check takes that engine's clock pin as
-       their port register, without the engine's own insertion of 145 to 180
-       ps at SS (0.18406 ns against 0.0588 ns at SS, run C). The project's
-       clock check finds the engines' registers 19.8 ps before the top's mean
+       their port register, without the engine's own insertion of 137 to 170
+       ps at SS (0.16985 ns against 0.0588 ns at SS, run I). The project's
+       clock check finds the engines' registers 16.6 ps before the top's mean
        at SS, within the 30 ps allowed.
    * - ``rxe_top_eco*-ring:frozen:run``
      - ``tool:`` A revision's top is the base's routed top, which is also the
        start of its ``[frozen]`` table, and the frozen check stops on a
-       start that is the final layout itself (run D). The revision's make
-       stops unless its engine's LEF is the base's byte for byte, and the
-       revision's configuration reads the base's routed DEF and netlist, so
-       the top's netlist, placement, pins, outline and clock tree are the
-       base's.
-   * - runs of the three tops with the release bars (``--release``)
-     - Not run yet (about 100 min each, one at a time). The release bars
-       allow no open row, so each would fail while its ``tool:`` rows
-       stand. The whole runs of the revisions' tops with the frozen row
-       were made in run E: SIGNOFF OPEN on ``tool:`` rows alone.
+       start that is the final layout itself (run H). The revision's make
+       stops unless its engine's LEF is the base's byte for byte and the
+       wires it adds near the engine's edges lie well inside the top's
+       obstructions, and the revision's configuration reads the base's
+       routed DEF and netlist, so the top's netlist, placement, pins,
+       outline and clock tree are the base's.
+   * - runs with the release bars (``--release``)
+     - Not run on these layouts. The release bars allow no open row, so a
+       top's run fails while its ``tool:`` rows stand.

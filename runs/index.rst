@@ -321,3 +321,33 @@ records beside this file give the paths, the diagnosis and the fix.
      - 2
      - 61,957 cells
      - run G (tops FAIL on ``drc``: M4.S.2 at engine 0's west edge; own checks 10 of 10, ``clk_ring`` 544.1 ps)
+   * - 2026-12-22 93615e5
+     - engine, eco1, eco2
+     - make signoff of all revisions, fresh clone (run H)
+     - +48.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,503 to 22,667 cells
+     - run H (three engines PASS)
+   * - 2026-12-22 93615e5
+     - top of eco1
+     - make signoff of all revisions, fresh clone (run H), stopped after this top
+     - +133.7
+     - 0
+     - +2.6
+     - 0
+     - 160
+     - 62,482 cells
+     - run H (FAIL on routing: end-of-line keep-out at the notch pins' inner ends; DRC passes)
+   * - 2026-12-22 1f20a28
+     - top
+     - sign-off of the base top in the main build (run I)
+     - +106.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,033 cells
+     - run I (OPEN on ``tool:`` rows alone; own clock check fails on insertion, 594.6 and 591.8 ps)
