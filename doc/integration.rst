@@ -579,7 +579,7 @@ Revisions
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
      - engine SIGNOFF PASS (147 cells added on eco1, none moved, run H);
-       top in sign-off on the layout of record (run I)
+       top SIGNOFF OPEN on its ``tool:`` rows alone (run I)
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -603,8 +603,8 @@ Open items
 ==========
 
 The first item below is a miss of the specification's clock insertion,
-found by the project's own clock check, and the second the revisions' tops,
-not yet signed off on the layout of record. The others are open in the
+found by the project's own clock check, and the second the eco1 top, not
+yet signed off on the layout of record. The others are open in the
 sign-off's pending list. Those marked ``tool:`` are places where the
 sign-off command cannot serve this design, each with a check of the project
 that stands in for it.
@@ -622,9 +622,9 @@ that stands in for it.
        588 ps (run I). The layout before, at 5faeb18, gave 557.4 and 550.4
        ps; the tree's insertion moves by some 40 ps with small changes of
        placement.
-   * - tops of eco1 and eco2
-     - The eco2 top's sign-off on the layout of record was under way (run
-       I); the eco1 top's has not been run on it. On the layout of 93615e5
+   * - top of eco1
+     - Its sign-off has not been run on the layout of record (the eco2
+       top's passes but for its ``tool:`` rows, run I). On the layout of 93615e5
        the eco1 top failed the routing check alone besides its ``tool:``
        rows (run H), on the fault that commit 1f20a28 mends and that the
        base top's run I passes.

@@ -52,8 +52,14 @@ Parts and verdicts
        IR with the engine's 1.52% on VDD and 1.56% on VSS; S4 decision path
        +277.0 ps at SS
    * - top of eco2, whole, and its block view
-     - from 19:54
-     - see below
+     - 19:54 to 21:05
+     - SIGNOFF OPEN: 25 passed; open only on its ``tool:`` rows: frozen,
+       power, IR, clocks (port skew). The base top's timing to the last
+       digit; equivalence with eco2's resynthesized top and the RTL check
+       against its RTL (17,611 registers, 424 outputs); coverage 99.87%
+       and 99.66%; mutants 93.3% and 90%; gatesim 24 of 24. Block view:
+       power 381.2 mW, IR 1.28% on VDD and 1.33% on VSS, macros open on the
+       overlap row alone. Its own checks were not run
    * - top of eco1
      - not run on this layout
      -
@@ -94,4 +100,6 @@ CI
 ``.ci/run`` in a fresh clone of commit 93615e5 with an empty HOME, at low
 priority beside run H: 12 of 12 steps passed in 1,243 s. That commit already
 held the top's obstructions of the engine's edge wires; commit 1f20a28
-changes which wires they take.
+changes which wires they take. In a fresh clone of dbb925a (run I's layout
+and records) with an empty HOME, at low priority beside the eco2 top's
+sign-off: 12 of 12 steps passed in 909 s.

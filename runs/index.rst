@@ -351,3 +351,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 61,033 cells
      - run I (OPEN on ``tool:`` rows alone; own clock check fails on insertion, 594.6 and 591.8 ps)
+   * - 2026-12-22 1f20a28
+     - top of eco2
+     - sign-off of the eco2 top in the main build (run I)
+     - +106.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,033 cells
+     - run I (OPEN on ``tool:`` rows alone, frozen among them)
