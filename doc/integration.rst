@@ -573,8 +573,8 @@ Revisions
        alone (run I)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (125 cells added, none moved, run H); top not
-       signed off on the layout of record
+     - engine SIGNOFF PASS (125 cells added, none moved, run H); top
+       SIGNOFF OPEN on its ``tool:`` rows alone (run I)
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
@@ -603,8 +603,8 @@ Open items
 ==========
 
 The first item below is a miss of the specification's clock insertion,
-found by the project's own clock check, and the second the eco1 top, not
-yet signed off on the layout of record. The others are open in the
+found by the project's own clock check, and the second the revisions' own
+checks, not run on the layout of record. The others are open in the
 sign-off's pending list. Those marked ``tool:`` are places where the
 sign-off command cannot serve this design, each with a check of the project
 that stands in for it.
@@ -622,12 +622,8 @@ that stands in for it.
        588 ps (run I). The layout before, at 5faeb18, gave 557.4 and 550.4
        ps; the tree's insertion moves by some 40 ps with small changes of
        placement.
-   * - top of eco1
-     - Its sign-off has not been run on the layout of record (the eco2
-       top's passes but for its ``tool:`` rows, run I). On the layout of 93615e5
-       the eco1 top failed the routing check alone besides its ``tool:``
-       rows (run H), on the fault that commit 1f20a28 mends and that the
-       base top's run I passes.
+   * - own checks of eco1 and eco2
+     - Not run on the layout of record; the base's are (run I).
    * - ``rxe_top*-ring:power:run``, ``rxe_top*-ring:ir:run``
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power

@@ -60,9 +60,15 @@ Parts and verdicts
        and 99.66%; mutants 93.3% and 90%; gatesim 24 of 24. Block view:
        power 381.2 mW, IR 1.28% on VDD and 1.33% on VSS, macros open on the
        overlap row alone. Its own checks were not run
-   * - top of eco1
-     - not run on this layout
-     -
+   * - top of eco1, whole, and its block view
+     - 21:10 to 22:20
+     - SIGNOFF OPEN: 25 passed; open only on its ``tool:`` rows: frozen,
+       power, IR, clocks (port skew). The base top's timing to the last
+       digit; equivalence and the RTL check against eco1's RTL (17,611
+       registers, 424 outputs); coverage 99.87% and 99.65%; mutants 93.3%
+       and 90%; gatesim 22 of 22. Block view: power 381.0 mW, IR 1.28% on
+       VDD and 1.33% on VSS, macros open on the overlap row alone. Its own
+       checks were not run
 
 A first routing-only call beside the base top's run (``--only routing``,
 ``-j 2``) was ended by the kernel's out-of-memory killer in one of its

@@ -361,3 +361,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 61,033 cells
      - run I (OPEN on ``tool:`` rows alone, frozen among them)
+   * - 2026-12-22 1f20a28
+     - top of eco1
+     - sign-off of the eco1 top in the main build (run I)
+     - +106.4
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 61,033 cells
+     - run I (OPEN on ``tool:`` rows alone, frozen among them)

@@ -17,8 +17,9 @@ rule of RFC 7323 to eco1.
 ## Status
 
 Figures here are from commit 1f20a28 (the layout of record) unless a row
-names another run. The base and eco2 tops are signed off on this layout;
-the eco1 top has not been signed off on it.
+names another run. All three tops are signed off on this layout, open on
+their `tool:` rows alone; the own clock check fails on the top's
+insertion.
 
 The RTL of the base is frozen at commit 316a307 (specification, section RTL
 freeze), which mends three faults of the register ring's node, the one
@@ -55,11 +56,13 @@ top's view of the engine obstructing the engine's own wires near its edges
   the base's three and the revision's frozen row), run I: the base's
   timing to the last digit, equivalence and the RTL check against eco2's
   RTL (17,611 registers, 424 outputs), gatesim 24 of 24; its block-view run
-  passes power (381.2 mW) and IR (1.28% VDD, 1.33% VSS). Its own checks
-  were not run on this layout.
-  **eco1 top**: not signed off on this layout. On the layout of 93615e5 it
-  failed the routing check alone besides its `tool:` rows (run H), on the
-  fault that 1f20a28 mends, which run I's base top passes.
+  passes power (381.2 mW) and IR (1.28% VDD, 1.33% VSS).
+- **eco1 top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed), run
+  I: the base's timing, equivalence and the RTL check against eco1's RTL,
+  gatesim 22 of 22; block view 381.0 mW, 1.28% VDD, 1.33% VSS. On the
+  layout of 93615e5 it had failed the routing check (run H), on the fault
+  that 1f20a28 mends.
+- The own checks of eco1 and eco2 were not run on this layout.
 - Earlier layouts since the mend: run G (c8cfa14) failed DRC at the tops on
   an M4 end-of-line pair between a top wire and an engine wire, which the
   top's view of the engine did not show (5faeb18 mends it); run F
@@ -70,25 +73,23 @@ top's view of the engine obstructing the engine's own wires near its edges
 
 The run records are in [runs/](runs/index.rst), with excerpts of the
 reports in [runs/excerpts/](runs/excerpts/): the engines' from run H, the
-base and eco2 tops' and their block views' from run I, and the eco1 top's
-still from run E (commit 72fd9a6, before the mend). `runs/signoff.csv`
-holds run H's engine figures, run I's base and eco2 tops and run E's eco1
-top.
+three tops' and their block views' from run I. `runs/signoff.csv` holds
+run H's engine figures and run I's tops.
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run H |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not run on this layout | OPEN, `tool:` rows only (the base's and frozen) | run I |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run I |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | engine sign-off bench, run H; top, run I |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +49.2 ps SS, hold +7.0 ps FF; shift +286.6 ps | +48.8, +7.0; +278.9 | +48.8, +6.9; +273.4 | engine sign-off slack, run H |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +106.4 ps SS, hold +4.8 ps FF (func); shift +480.4 ps | | same | top sign-off slack, run I |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +106.4 ps SS, hold +4.8 ps FF (func); shift +480.4 ps | same | same | top sign-off slack, run I |
 | S4 decision path slack at SS | at least 100 ps kept for the ECOs | +277.0 ps | | | `make check-eco-room`, run I |
 | ECO size against its start | at most 300 cells added or moved per engine | | 125 added, 0 moved | 147 added, 0 moved | goals and frozen checks, run H |
 | engine frozen items | pins, outline, clock tree kept | | 0 changes (5 of 5 items) | 0 changes (5 of 5 items) | frozen check, run H |
 | top frozen items | netlist, placement, pins, outline, clock tree kept | | the base's routed top, the engine's LEF the base's byte for byte | same | revision's make (LEF `cmp`, edge wires compared); the frozen check stops (`tool:` row) |
-| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers | engine 4,061 registers; top as the base | equiv and rtl checks, runs H and I |
+| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top as the base | engine 4,061 registers; top as the base | equiv and rtl checks, runs H and I |
 | engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, run H |
-| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.33% VSS (380.9 mW); with the engine's, 1.52% and 1.56% | | 1.28%, 1.33% (381.2 mW) | block-view runs and `make check-ir-split`, run I |
+| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.33% VSS (380.9 mW); with the engine's, 1.52% and 1.56% | 1.28%, 1.33% (381.0 mW) | 1.28%, 1.33% (381.2 mW) | block-view runs and `make check-ir-split`, run I |
 | engine utilization over the L | 47% | 49.38% routed | | | `make check-utilization`, run I |
 | outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,014 and 262,685 um2 | same | same | goals checks, runs H and I |
 | channels between engines | at most 12 um | 9.720 to 9.828 um | same | same | `make check-channels`, run I |
@@ -96,9 +97,9 @@ top.
 | clock skew within a level | 58.8 ps | engine 26.2 ps; top 50.9 ps among its own registers (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run I |
 | clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top **clk_core 594.6 ps, clk_ring 591.8 ps: missed**; engines' registers 16.6 ps before the top's mean | | | same |
 | scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | | | `make check-scan-engine`, `check-scan-top`, run I |
-| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5% | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and I |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and I |
-| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and I |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top 99.87% / 99.65% | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and I |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and I |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and I |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
 | cells, engine / top | estimate 24,000 / 16,000 | 16,002 / 31,299 synthesized; 22,503 / 61,033 routed | 22,586 routed | 22,667 routed | size and placement, runs H and I |
 
@@ -108,15 +109,14 @@ testbench with the tests of the ring node's three faults, constraints for
 both modes and levels, synthesis, scan with the top's flops at the tail of
 each chain, routing, GDS and hand-off views of both levels and all three
 revisions (`make handoff` in the main build at 1f20a28: 72 files), the
-engine's sign-off in every revision, the base and eco2 tops open on
-`tool:` rows alone, the revisions as scripted ECOs with their patches, CI.
+engine's sign-off in every revision, all three tops open on `tool:` rows
+alone, the revisions as scripted ECOs with their patches, CI.
 
 Open:
 - The top's clock insertion at SS (594.6 ps on `clk_core`, 591.8 ps on
   `clk_ring`, against 588 ps), found by the project's own clock check on
   the layout of record.
-- The sign-off of the eco1 top on the layout of record, and the own checks
-  of eco1 and eco2 on it.
+- The own checks of eco1 and eco2 on the layout of record.
 - `tool:` rows, each in [signoff/pending](signoff/pending) with its
   figure: power and IR stop on the engine's ring view and run with the
   block view instead (380.9 mW, 1.28% and 1.33%); with the block view the
