@@ -67,6 +67,16 @@ Parts and verdicts
 Routing: end-of-line keep-out at the notch's pins
 =================================================
 
+From the eco1 top's log:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 4337 s
+           fail rules/Lef58EolKeepOut/M4: 160 in build/signoff/rxe_top_eco1/routing/violations.txt:
+           engine_0_desc0_data_160__buffer_net and inst:engine_slot[0].engine_core at 118.836 566.388 um, ...
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL rxe_top_eco1-ring (not signed off): 24 passed; failed: routing; open: frozen, power, ir, clocks
+
 The routing check counted 160 ``Lef58EolKeepOut`` faults on M4, 20 in each
 engine, each between a top net to a ``desc0_data`` or ``desc1_data`` pin on
 the notch's west edge and the engine instance, at the pin's inner end

@@ -14,7 +14,16 @@ beside it, then ``make checks`` with one timing session), by hand, one top
 at a time.
 
 Flow summary of the routed top: router markers 0, setup +113.4 ps at SS,
-hold +5.1 ps at FF, 61,033 cells, SLVT 4.0%.
+hold +5.1 ps at FF, 61,033 cells, SLVT 4.0% (at 5faeb18: +127.2 ps, +4.8
+ps, 62,482 cells, 5.2%).
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4248 s
+   PASS  drc          3 of 3 items passed, 2411 s
+   SIGNOFF OPEN rxe_top-ring (not signed off): 25 passed; open: power, ir, clocks
+   SIGNOFF OPEN rxe_top_eco2-ring (not signed off): 25 passed; open: frozen, power, ir, clocks
+   SIGNOFF OPEN rxe_top_eco1-ring (not signed off): 25 passed; open: frozen, power, ir, clocks
 
 Parts and verdicts
 ==================

@@ -115,7 +115,8 @@ alone, the revisions as scripted ECOs with their patches, CI.
 Open:
 - The top's clock insertion at SS (594.6 ps on `clk_core`, 591.8 ps on
   `clk_ring`, against 588 ps), found by the project's own clock check on
-  the layout of record.
+  the layout of record; two rows of the project's own in
+  [signoff/pending](signoff/pending).
 - The own checks of eco1 and eco2 on the layout of record.
 - `tool:` rows, each in [signoff/pending](signoff/pending) with its
   figure: power and IR stop on the engine's ring view and run with the
