@@ -73,14 +73,14 @@ $(BUILD)/$(1)/engine/cells.ok: $(BUILD)/$(1)/engine/18_final.odb
 # revision adds near the engine's edges must lie well inside what the top's
 # view of the engine obstructs, since the base's top is routed beside it
 $$(eval $$(call engine_views,$(BUILD)/$(1)/engine/views,$(BUILD)/$(1)/engine/18_final,$(BUILD)/$(1)/engine))
-$(BUILD)/$(1)/engine/views/edges.txt: $(BUILD)/$(1)/engine/views/rxe_engine.gds $(ENGINE)/10_detail_place.def flow/top/engine_edge_shapes.py
-	$$(PYTHON_EXE) flow/top/engine_edge_shapes.py $$< $(ENGINE)/10_detail_place.def 0.3 $$@
+$(BUILD)/$(1)/engine/views/edges.txt: $(BUILD)/$(1)/engine/views/rxe_engine.gds $(TOP_ENGINE_OUTLINE) flow/top/engine_edge_shapes.py
+	$$(PYTHON_EXE) flow/top/engine_edge_shapes.py $$< $(TOP_ENGINE_OUTLINE) $(ENGINE_EDGE_DEPTH) $$@
 $(BUILD)/$(1)/engine/views/list: $(addprefix $(BUILD)/$(1)/engine/views/rxe_engine,.lef _ss.lib _tt.lib _ff.lib .v .spef .sdc .chains .gds) \
   $(ENGINE_VIEWS)/rxe_engine.lef $(BUILD)/$(1)/engine/cells.ok $(BUILD)/$(1)/engine/views/edges.txt $(TOP)/rxe_engine_edges.txt \
   $(TOP_ENGINE_VIEW) flow/top/edge_compare.py
 	cmp $(ENGINE_VIEWS)/rxe_engine.lef $(BUILD)/$(1)/engine/views/rxe_engine.lef
 	$$(PYTHON_EXE) flow/top/edge_compare.py $(TOP)/rxe_engine_edges.txt $(BUILD)/$(1)/engine/views/edges.txt \
-	  $(TOP_ENGINE_VIEW) $(ENGINE)/10_detail_place.def 0.1
+	  $(TOP_ENGINE_VIEW) $(TOP_ENGINE_OUTLINE) 0.1
 	printf '%s\n' $(addprefix $(BUILD)/$(1)/engine/views/rxe_engine,.lef _ss.lib _tt.lib _ff.lib .v .spef .sdc .chains .gds) > $$@
 $(1): $(BUILD)/$(1)/engine/views/list
 

@@ -14,6 +14,8 @@ import sys
 
 import klayout.db as db
 
+from engine_edge_shapes import outline_of
+
 DBU = 0.001
 
 
@@ -34,16 +36,8 @@ def read_edges(path):
 
 
 def read_outline(path):
-    text = open(path).read()
-    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    area = re.search(r"DIEAREA\s+([^;]*);", text)
-    if not units or not area:
-        sys.exit(f"{path}: no UNITS or DIEAREA line")
-    numbers = [int(n) / int(units.group(1)) for n in re.findall(r"-?\d+", area.group(1))]
-    points = [db.Point(round(x / DBU), round(y / DBU)) for x, y in zip(numbers[0::2], numbers[1::2])]
-    if len(points) != 6:
-        sys.exit(f"{path}: the outline has {len(points)} corners, an L has 6")
-    return db.Region(db.Polygon(points))
+    units, points = outline_of(path)
+    return db.Region(db.Polygon([db.Point(round(x / units / DBU), round(y / units / DBU)) for x, y in points]))
 
 
 def read_obstructions(path):

@@ -148,7 +148,12 @@ in the revisions' new logic; the engine flow under OpenROAD itself stops at
 its second global route on congestion beside the descriptor pins; the DRC
 deck samples windows (58 of 289 on the engine in run H, 533 of 2,664 on
 the top in run G), so a fault of the kind found in run G can stand in a window it did not
-draw; the frozen check cannot judge a revision's top, whose keeping of the
+draw; the top's view obstructs the engine's wires to 0.3 um from its edges, while
+the strip it opens at the notch's pins reaches 0.338 um, so engine wires
+0.300 to 0.338 um inside the notch's edge (and 0.04 um past it, by the M4
+end-of-line rule) are not shown to the top's router in the layout of record
+(`ENGINE_EDGE_DEPTH` in the top's make file; 0.4 would cover it, at the cost
+of a new layout and sign-off); the frozen check cannot judge a revision's top, whose keeping of the
 base's top rests on its construction and on the make's comparisons.
 
 ## Use
