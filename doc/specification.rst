@@ -109,8 +109,14 @@ ring clock's tree is built after the core clock's and apart from it, its
 gated branches first, with clock transitions of up to 75 ps against the core
 clock's 60 ps. The ring clock has 176 sinks across the die, and with the core
 clock's aim its tree stacked buffers on the way to the ring output and missed
-the arrival limit below. The limits below are at SS and FF on the extracted
-layout.
+the arrival limit below. Before the top's trees are built, each clock gate
+with more than 64 registers (the dispatch window's entries, 160 to 264
+registers spread some 170 um along the datapath) is copied, one copy for
+each slice of at most 64 of its registers, and each copy is placed beside
+its slice; the copies share the gate's clock, enable and test enable. Behind
+one gate such a group took four levels of the tree, and the whole core
+clock, the engines' registers included, was delayed to match that branch.
+The limits below are at SS and FF on the extracted layout.
 
 .. list-table::
    :header-rows: 1

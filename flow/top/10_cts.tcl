@@ -41,6 +41,66 @@ proc gather_gated_registers {most reach} {
   if {$moved} { detailed_placement }
 }
 gather_gated_registers 32 20
+
+# A clock gate of the dispatch holds an entry's 160 to 264 registers, which
+# lie bit by bit along the datapath, some 170 um by 90 um. One gate then
+# drives them through four levels of the tree behind it, about 150 ps at SS,
+# where a free register has one leaf, and the whole clock, the engines'
+# registers included, is delayed to match that branch. Each such gate gets
+# copies, one for each slice of at most 64 of its registers along the longer
+# side of their spread, beside that slice: the tree then reaches a slice in a
+# level or two. The copies share the gate's clock, enable and test enable,
+# so the registers see the same enable as before.
+proc split_gated_registers {most} {
+  global block dbu
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal] && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    set count [llength $registers]
+    if {$count <= $most || [llength [$gated getITerms]] != $count + 1} continue
+    set xs [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -integer -index 0 [lmap iterm $registers { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
+    set slices [expr {($count + $most - 1) / $most}]
+    for {set slice 1} {$slice < $slices} {incr slice} {
+      set first [expr {$slice * $count / $slices}]
+      set last [expr {($slice + 1) * $count / $slices - 1}]
+      set members [lmap entry [lrange $order $first $last] { lindex $entry 1 }]
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$slice"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$slice"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set mx [lsort -integer [lmap iterm $members { lindex [[$iterm getInst] getLocation] 0 }]]
+      set my [lsort -integer [lmap iterm $members { lindex [[$iterm getInst] getLocation] 1 }]]
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation [lindex $mx [expr {[llength $mx] / 2}]] [lindex $my [expr {[llength $my] / 2}]]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    # the gate itself moves to the middle of the registers it keeps
+    set kept [lmap entry [lrange $order 0 [expr {$count / $slices - 1}]] { lindex $entry 1 }]
+    set kx [lsort -integer [lmap iterm $kept { lindex [[$iterm getInst] getLocation] 0 }]]
+    set ky [lsort -integer [lmap iterm $kept { lindex [[$iterm getInst] getLocation] 1 }]]
+    $gate setLocation [lindex $kx [expr {[llength $kx] / 2}]] [lindex $ky [expr {[llength $ky] / 2}]]
+  }
+  puts "clock gate copies: $copies"
+  if {$copies} { detailed_placement }
+}
+split_gated_registers 64
 estimate_parasitics -placement
 
 # The engines' clock pins are sinks whose models carry their own insertion

@@ -32,10 +32,9 @@ $(TOP_ENGINE_VIEW): $(TOP_ENGINE_LEF) $(TOP_ENGINE_OUTLINE) $(TOP_ENGINE_EDGES) 
 
 # The engine's wires within ENGINE_EDGE_DEPTH of its edges. The strips that
 # the view opens reach 0.242 um in on the west and east edges and 0.338 um at
-# the notch's pins, and the end-of-line rule of M4 reaches 0.04 um, so at the
-# notch the band stops 0.078 um short of what it should cover; the layout
-# of record was made with it.
-ENGINE_EDGE_DEPTH := 0.3
+# the notch's pins, and the end-of-line rule of M4 reaches 0.04 um past a
+# wire's end, so the band reaches 0.378 um and a little more.
+ENGINE_EDGE_DEPTH := 0.4
 ifneq ($(TOP_ENGINE_GDS),)
 $(TOP_ENGINE_EDGES): $(TOP_ENGINE_GDS) $(TOP_ENGINE_OUTLINE) flow/top/engine_edge_shapes.py
 	mkdir -p $(TOP)
