@@ -38,7 +38,7 @@ of its own. ``make handoff-base`` writes the base alone.
      - the routed top with the engine's layout in each of its instances and
        the SRAMs as empty cells
      - GDS stream of the top's DEF with the cells' and the engine's GDS
-     - 295.9
+     - 298.7
    * - ``rxe_top.lef``
      - abstract of the whole top, CLASS BLOCK, M1 to M9 blocked over the die
      - ``write_abstract_lef``
@@ -52,11 +52,11 @@ of its own. ``make handoff-base`` writes the base alone.
      - routed netlist of the top, with the engines as instances of
        ``rxe_engine``
      - ``write_verilog``
-     - 8.5
+     - 8.8
    * - ``rxe_top_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the top's own wires
      - ``extract_parasitics``
-     - 177.0 each
+     - 181.1 each
    * - ``rxe_top_func.sdc``, ``rxe_top_shift.sdc``
      - constraints of each mode on the routed top
      - OpenSTA ``write_sdc``
@@ -95,9 +95,10 @@ of its own. ``make handoff-base`` writes the base alone.
      - 0.18
 
 The sizes are those of ``make handoff`` in the main build at commit
-1f20a28 (the layout of run I), which wrote all 72 files of the three
-revisions in 9 min 51 s at low priority beside run I's base top, in at most
-1.76 GB. The kit has one set of extraction rules, so
+564d2dd (the layout of run J), which brought all 72 files of the three
+revisions up to date in 8 minutes at low priority beside run J's base top
+(57 written again; the engines' netlists, parasitics and chains were
+unchanged). The kit has one set of extraction rules, so
 the three SPEF files of a level hold the same extraction and differ only in
 name. Each timing model was written in a session with its corner alone,
 since a second corner would lend the model its clock-to-output times. The models were written from the functional
@@ -113,14 +114,15 @@ netlist is the engine's view of the same revision. The SDC files name
 registers inside their level and apply to its netlist with its SPEF, not to
 the timing model.
 
-Each view of the base was read back from the main build at commit
-1f20a28. Both LEF files read in OpenROAD (``rxe_top`` 364.932 × 719.820 um
+Each view of the base was read back from the main build: the engine's at
+commit 1f20a28, whose engine views are byte for byte those of 564d2dd, and
+the top's at 564d2dd. Both LEF files read in OpenROAD (``rxe_top`` 364.932 × 719.820 um
 with 991 signal and 2 supply pins, ``rxe_engine`` 167.346 × 167.400 um with
 832 and 2), and the six Liberty files in OpenSTA. Each SDC was read in
 OpenSTA on its level's netlist and SS parasitics and gave the same setup and
 hold slack as the source constraints of that mode, for example +40.1 ps of
-setup and +24.0 ps of hold in the engine's functional mode and +113.4 and
-+19.1 ps in the top's, with the engine's model in the top. Both GDS files read in KLayout with one top cell,
+setup and +24.0 ps of hold in the engine's functional mode and +148.5 and
++13.4 ps in the top's, with the engine's model in the top. Both GDS files read in KLayout with one top cell,
 and the top's holds eight instances of the engine.
 
 Pins
@@ -130,7 +132,8 @@ Every top port is registered next to its pin. Signal pins are 0.024 um wide
 and 0.192 um deep, one on every second track (0.096 um), on M4 along the west
 and east edges and on M5 along the north edge. The south edge has no pins.
 Positions are the pins' centres in the block's frame, with the origin at its
-south-west corner, as laid out at commit 1f20a28 (run I).
+south-west corner, as laid out at commit 564d2dd (run J), in the same places
+as at 1f20a28.
 
 .. list-table::
    :header-rows: 1
@@ -212,21 +215,21 @@ Clocks and resets
      - 1.176 ns (850 MHz)
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 476 to 554 ps at SS and 298 to 344 ps at FF.
+       top's model 422 to 506 ps at SS and 265 to 315 ps at FF.
    * - ``clk_ring``
      - 8.0 ns (125 MHz), asynchronous to ``clk_core``
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 506 to 545 ps at SS and 324 to 348 ps at FF.
+       top's model 463 to 510 ps at SS and 301 to 335 ps at FF.
 
 The insertion figures are the models' minimum and maximum clock tree paths
 of the rising edge, on which every register is clocked, at their smallest
-input slew (``make handoff`` in the main build at commit 1f20a28). The
+input slew (``make handoff`` in the main build at commit 564d2dd). The
 latest register clock in the whole block, the engines' registers included,
-is 594.6 ps on ``clk_core`` and 591.8 ps on ``clk_ring`` at SS, over the
-specification's 588 ps (see open items). The engines' registers are 16.6 ps
-(core) and 0.9 ps (ring) before the top's mean, within the 30 ps allowed
-(``make check-clocks-top``, run I). In shift mode both clock
+is 544.6 ps on ``clk_core`` and 548.7 ps on ``clk_ring`` at SS, within the
+specification's 588 ps. The engines' registers are 20.8 ps (core) and 5.6
+ps (ring) before the top's mean, within the 30 ps allowed (``make
+check-clocks-top``, run J). In shift mode both clock
 ports run at 10 ns and no path joins the two domains, since no scan chain
 mixes them.
 
@@ -298,15 +301,16 @@ OpenSTA passes no rising clock edge through a clock gate whose test enable
 is held at 1. In shift mode it therefore leaves the paths launched by
 registers behind clock gates unconstrained, most of them shift paths into
 the next flop's scan input (4,612 endpoints in the engine and 21,871 in the
-top, read back in the main build at commit 1f20a28), and the sign-off's
+top, read back in the main build, the engine at commit 1f20a28 and the top
+at 564d2dd), and the sign-off's
 timing check times them. The engine passes shift mode at +286.6 ps setup at
 SS (engine sign-off, run H).
 
 Within the block the engine's ports take 40% of each period as external
 delay (470 ps on the core and 3.2 ns on the ring, 4.0 ns in shift mode), as
 the specification derives in section "Engine boundary". Flat timing across
-both levels gives +40.1 ps setup at SS and +5.1 ps hold at FF in functional
-mode (``make check-flat-timing``, run I).
+both levels gives +40.1 ps setup at SS and +4.4 ps hold at FF in functional
+mode (``make check-flat-timing``, run J).
 
 Power grid, bumps and IR drop
 =============================
@@ -385,30 +389,29 @@ testbench's sustained workload.
      - engine sign-off, run H (93615e5)
    * - top grid, engines as blocks
      - 2.5%
-     - 1.28%
-     - 1.33%
-     - top power and IR with the engine's view as a block, run I (1f20a28)
+     - 1.282%
+     - 1.247%
+     - top power and IR with the engine's view as a block, run J (564d2dd)
    * - both levels
      - 3%
-     - 1.52%
-     - 1.56%
-     - ``make check-ir-split``, run I
+     - 1.522%
+     - 1.479%
+     - ``make check-ir-split``, run J
 
-The top's power in that run is 380.9 mW at TT on the workload, each engine
-counted at the 46.6 mW of its own sign-off run. On the layout of run H the
-revisions' engines gave 381.1 mW (eco1) and 381.3 mW (eco2), with the same
-drop to 0.01%.
+The top's power in that run is 381.7 mW at TT on the workload, each engine
+counted at the 46.6 mW of its own sign-off run. The eco2 top's block-view
+run gave 382.1 mW with the same drop to 0.01% (run J).
 
 The engine's L-shaped view
 ==========================
 
 The engine is an L of 167.346 × 167.400 um less its notch of 58.590 ×
 66.960 um, which lies at the north-east corner in the engine's own frame and
-belongs to the top. The eight engines are placed as below (run I), and the
+belongs to the top. The eight engines are placed as below (run J), and the
 notches of rows 0 and 1 and of rows 2 and 3 face each other across the
 channel between the rows, forming pocket A (group A, engines 0 to 3) and
 pocket B (group B, engines 4 to 7). The channels between engines are 9.720 um wide between the rows and 9.828 um
-across the spine (``make check-channels``, run I).
+across the spine (``make check-channels``, run J).
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +481,7 @@ therefore laid out with the CLASS RING view, whose obstructions cover the L
 on M1 to M6 and leave the notch and M7 to M9 to the top, so that the top's
 cells are placed in the notch and its wires cross the engines on M7. Along
 each edge that carries pins the view leaves the pins' layer open to just
-past the pins, and obstructs there the engine's own wires within 0.3 um of
+past the pins, and obstructs there the engine's own wires within 0.4 um of
 the edge, taken from its GDS, except within 0.05 um of a pin's inner end; a
 revision's make stops if its engine adds a wire near such an opening. The
 grid generator joins only block macros, so the top's power stage turns the
@@ -548,14 +551,14 @@ inverting output, so the data are inverted once at every flop.
      - 2,432
 
 The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` of the
-base at commit 1f20a28. In eco1 engine chain 0 takes the revision's 9 new flops
+base at commit 564d2dd (the same as at 1f20a28). In eco1 engine chain 0 takes the revision's 9 new flops
 (949), and in eco2 its 11 more (960), so top chain 0 grows by 72 and 160
 flops. Each line of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain was simulated on the final netlists of both
-levels (``make check-scan-engine`` and ``check-scan-top``: for the base in
-run I; for eco1 and eco2, with their engines inside the top, on run F's
-layout only).
+levels (``make check-scan-engine`` and ``check-scan-top``: for the base and
+eco2 in run J, eco2's engines inside the top; for eco1 on run F's layout
+only).
 
 Revisions
 =========
@@ -570,16 +573,16 @@ Revisions
    * - base
      - without the RFC 5961 mitigations
      - engine SIGNOFF PASS (run H); top SIGNOFF OPEN on its ``tool:`` rows
-       alone (run I)
+       alone (run J)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
      - engine SIGNOFF PASS (125 cells added, none moved, run H); top
-       SIGNOFF OPEN on its ``tool:`` rows alone (run I)
+       SIGNOFF OPEN on its ``tool:`` rows alone on 1f20a28 (run I)
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
      - engine SIGNOFF PASS (147 cells added on eco1, none moved, run H);
-       top SIGNOFF OPEN on its ``tool:`` rows alone (run I)
+       top SIGNOFF OPEN on its ``tool:`` rows alone (run J)
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -602,10 +605,8 @@ TS_CONTROL (0x00030) reads back as 1 in eco2 alone.
 Open items
 ==========
 
-The first item below is a miss of the specification's clock insertion,
-found by the project's own clock check, and the second the revisions' own
-checks, not run on the layout of record. The others are open in the
-sign-off's pending list. Those marked ``tool:`` are places where the
+The first item below is the eco1 top's sign-off on the layout of record.
+The others are open in the sign-off's pending list. Those marked ``tool:`` are places where the
 sign-off command cannot serve this design, each with a check of the project
 that stands in for it.
 
@@ -615,24 +616,18 @@ that stands in for it.
 
    * - item
      - state
-   * - insertion of ``clk_core`` and ``clk_ring`` at SS
-     - Missed. ``make check-clocks-top`` finds the latest register of the
-       block at 594.6 ps on ``clk_core`` (a dispatch flop of the top) and
-       591.8 ps on ``clk_ring`` (the ring reset synchronizer) at SS against
-       588 ps (run I). The layout before, at 5faeb18, gave 557.4 and 550.4
-       ps; the tree's insertion moves by some 40 ps with small changes of
-       placement.
-   * - own checks of eco1 and eco2
-     - Not run on the layout of record; the base's are (run I).
+   * - eco1 top on the layout of record
+     - Its sign-off and own checks were not yet made on 564d2dd; on 1f20a28
+       its top was SIGNOFF OPEN on its ``tool:`` rows alone (run I).
    * - ``rxe_top*-ring:power:run``, ``rxe_top*-ring:ir:run``
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power
        from it. The run with the engine's view as a block stands in and
-       passes (380.9 mW, 1.28% on VDD and 1.33% on VSS, run I).
+       passes (381.7 mW, 1.282% on VDD and 1.247% on VSS, run J).
    * - ``rxe_top*-block:macros:overlap``
      - ``tool:`` With the block view the macros check judges each engine by
-       its bounding box, which holds the top's cells in the notch (855,062
-       overlaps, every one a top cell in a notch, run I). Its other items
+       its bounding box, which holds the top's cells in the notch (853,994
+       overlaps, every one a top cell in a notch, run J). Its other items
        pass: placement inside the die and on the grid, the engine's supply
        pins, and the agreement of its LEF, Liberty and model.
    * - ``rxe_top*-ring:clocks:port_skew/func/SS/clk_core``, and the same at
@@ -640,8 +635,8 @@ that stands in for it.
      - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
        the RTL does, and the port-skew check takes that engine's clock pin as
        their port register, without the engine's own insertion of 137 to 170
-       ps at SS (0.16985 ns against 0.0588 ns at SS, run I). The project's
-       clock check finds the engines' registers 16.6 ps before the top's mean
+       ps at SS (0.17974 ns against 0.0588 ns at SS, run J). The project's
+       clock check finds the engines' registers 20.8 ps before the top's mean
        at SS, within the 30 ps allowed.
    * - ``rxe_top_eco*-ring:frozen:run``
      - ``tool:`` A revision's top is the base's routed top, which is also the

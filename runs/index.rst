@@ -371,3 +371,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 61,033 cells
      - run I (OPEN on ``tool:`` rows alone, frozen among them)
+   * - 2026-12-22 c8786bd
+     - top
+     - probes on a copy of the build: the view's edge band at 0.4 um; the tree builder's gate copying; copies of the large clock gates by slice (run J)
+     - +135.8 / +116.3
+     - 0
+     - +5.3 / +4.7
+     - 0
+     - 0
+     - 62,739 / 62,619 cells
+     - run J (the band alone: latest register 574.9 ps; with the gate copies 544.6 ps on clk_core and 548.7 ps on clk_ring)
+   * - 2026-12-23 564d2dd
+     - top
+     - sign-off of the base top in the main build (run J)
+     - +130.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 62,619 cells
+     - run J (OPEN on ``tool:`` rows alone; own checks 10 of 10)

@@ -16,10 +16,8 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Figures here are from commit 1f20a28 (the layout of record) unless a row
-names another run. All three tops are signed off on this layout, open on
-their `tool:` rows alone; the own clock check fails on the top's
-insertion.
+Figures here are from commit 564d2dd (the layout of record) unless a row
+names another run. The base and eco2 tops are signed off on this layout, open on their `tool:` rows alone, and their own checks pass; the eco1 top's run on it is not yet made.
 
 The RTL of the base is frozen at commit 316a307 (specification, section RTL
 freeze), which mends three faults of the register ring's node, the one
@@ -33,111 +31,109 @@ ring node's faults; there is no release since. The mend was taken by a new
 layout of both levels, not by an ECO, so no ECO script or metal patch
 belongs to it.
 
-The layout of record is commit 1f20a28: the engine and its revisions as
-since 9dee7f6, the top's ring clock tree built on its own (c8cfa14), and the
-top's view of the engine obstructing the engine's own wires near its edges
-(5faeb18), except near the pins' inner ends (1f20a28).
+The layout of record is commit 564d2dd: the engine and its revisions as
+since 9dee7f6, the top's ring clock tree built on its own (c8cfa14), the
+top's view of the engine obstructing the engine's own wires within 0.4 um of
+its edges except near the pins' inner ends (5faeb18, 1f20a28, 564d2dd), and
+the top's large clock gates copied by slice before its trees are built
+(564d2dd).
 
 - **Engines, base, eco1 and eco2: SIGNOFF PASS** (28, 29 and 29 checks),
   run H (`make signoff SIGNOFF_OPTIONS=--record` in a fresh clone of commit
-  93615e5, record 2026-12-22-run-h). Their databases, views and GDS at
-  1f20a28 are byte for byte run H's.
+  93615e5, record 2026-12-22-run-h). Each of their inputs in the main build
+  at 564d2dd is byte for byte the one that run H's report names (SHA-256).
 - **Base top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed;
   power, IR and port skew open on their rows; routing, DRC, LVS,
-  electrical, slack, equivalence and the RTL check pass), run I (the top's
-  sign-off in the main build at 1f20a28, record 2026-12-22-run-i). Its
-  block-view run passes power (380.9 mW) and IR (1.28% VDD, 1.33% VSS).
-- **Own checks of the base: 9 of 10 pass; `make check-clocks-top` fails**:
-  the latest register at SS comes at 594.6 ps on `clk_core` and 591.8 ps on
-  `clk_ring`, against the specification's 588 ps (run I). The layout of
-  5faeb18 gave 557.4 and 550.4 ps; the tree's insertion moves by some 40 ps
-  with small changes of placement.
+  electrical, slack, equivalence and the RTL check pass), run J (the top's
+  sign-off in the main build at 564d2dd, record 2026-12-23-run-j). Its
+  block-view run passes power (381.7 mW) and IR (1.282% VDD, 1.247% VSS).
+- **Own checks of the base: 10 of 10 pass** (run J), the top's clock
+  insertion among them: the latest register at SS comes at 544.6 ps on
+  `clk_core` and 548.7 ps on `clk_ring`, against the specification's 588 ps.
 - **eco2 top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed;
-  the base's three and the revision's frozen row), run I: the base's
+  the base's three and the revision's frozen row), run J: the base's
   timing to the last digit, equivalence and the RTL check against eco2's
   RTL (17,611 registers, 424 outputs), gatesim 24 of 24; its block-view run
-  passes power (381.2 mW) and IR (1.28% VDD, 1.33% VSS).
-- **eco1 top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed), run
-  I: the base's timing, equivalence and the RTL check against eco1's RTL,
-  gatesim 22 of 22; block view 381.0 mW, 1.28% VDD, 1.33% VSS. On the
-  layout of 93615e5 it had failed the routing check (run H), on the fault
-  that 1f20a28 mends.
-- The own checks of eco1 and eco2 were not run on this layout.
-- Earlier layouts since the mend: run G (c8cfa14) failed DRC at the tops on
-  an M4 end-of-line pair between a top wire and an engine wire, which the
-  top's view of the engine did not show (5faeb18 mends it); run F
-  (9dee7f6) missed the ring clock's insertion (c8cfa14 mends it).
-- CI: 12 of 12 steps in 909 s in a fresh clone of dbb925a with an empty
-  HOME, at low priority beside the eco2 top's sign-off (1,243 s at 93615e5
-  beside run H).
+  passes power (382.1 mW) and IR (1.283% VDD, 1.248% VSS). Its own checks
+  pass 10 of 10 (clock insertion 544.6 and 548.7 ps, flat hold +4.6 ps at
+  FF).
+- eco1 top: not yet signed off on this layout (run I's verdict on 1f20a28
+  was OPEN on `tool:` rows alone).
+- Earlier layouts since the mend: run I (1f20a28) signed off all three tops
+  on their `tool:` rows alone but missed the own clock check (594.6 and
+  591.8 ps; 564d2dd mends it); run G (c8cfa14) failed DRC at the tops on an
+  M4 end-of-line pair between a top wire and an engine wire, which the
+  top's view of the engine did not show (5faeb18 mends it); run F (9dee7f6)
+  missed the ring clock's insertion (c8cfa14 mends it).
+- CI: 12 of 12 steps in 1,025 s in a fresh clone of 564d2dd with an
+  empty HOME, at low priority beside the eco2 top's sign-off.
 
 The run records are in [runs/](runs/index.rst), with excerpts of the
 reports in [runs/excerpts/](runs/excerpts/): the engines' from run H, the
-three tops' and their block views' from run I. `runs/signoff.csv` holds
-run H's engine figures and run I's tops.
+three tops' and their block views' from run J. `runs/signoff.csv` holds
+run H's engine figures and run J's tops.
 
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run H |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run I |
-| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | engine sign-off bench, run H; top, run I |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not yet run on this layout | OPEN, `tool:` rows only (the base's and frozen) | run J |
+| throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | engine sign-off bench, run H; top, run J |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +49.2 ps SS, hold +7.0 ps FF; shift +286.6 ps | +48.8, +7.0; +278.9 | +48.8, +6.9; +273.4 | engine sign-off slack, run H |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +106.4 ps SS, hold +4.8 ps FF (func); shift +480.4 ps | same | same | top sign-off slack, run I |
-| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +277.0 ps | | | `make check-eco-room`, run I |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +130.1 ps SS (+159.7 between registers), hold +4.9 ps FF (func); shift +547.1 ps | not yet run | same | top sign-off slack, run J |
+| S4 decision path slack at SS | at least 100 ps kept for the ECOs | +277.0 ps | | | `make check-eco-room`, run J |
 | ECO size against its start | at most 300 cells added or moved per engine | | 125 added, 0 moved | 147 added, 0 moved | goals and frozen checks, run H |
 | engine frozen items | pins, outline, clock tree kept | | 0 changes (5 of 5 items) | 0 changes (5 of 5 items) | frozen check, run H |
 | top frozen items | netlist, placement, pins, outline, clock tree kept | | the base's routed top, the engine's LEF the base's byte for byte | same | revision's make (LEF `cmp`, edge wires compared); the frozen check stops (`tool:` row) |
-| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top as the base | engine 4,061 registers; top as the base | equiv and rtl checks, runs H and I |
+| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top not yet run | engine 4,061 registers; top as the base, against eco2's RTL | equiv and rtl checks, runs H and J |
 | engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, run H |
-| top IR drop | 2.5% (3% with the engine's) | 1.28% VDD, 1.33% VSS (380.9 mW); with the engine's, 1.52% and 1.56% | 1.28%, 1.33% (381.0 mW) | 1.28%, 1.33% (381.2 mW) | block-view runs and `make check-ir-split`, run I |
-| engine utilization over the L | 47% | 49.38% routed | | | `make check-utilization`, run I |
-| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,014 and 262,685 um2 | same | same | goals checks, runs H and I |
-| channels between engines | at most 12 um | 9.720 to 9.828 um | same | same | `make check-channels`, run I |
-| SLVT share | at most 25% of cells | 2.3% engine, 4.0% top, 2.7% in all | | | `make check-slvt`, run I |
-| clock skew within a level | 58.8 ps | engine 26.2 ps; top 50.9 ps among its own registers (clk_core, SS) | | | `make check-clocks-engine`, `check-clocks-top`, run I |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top **clk_core 594.6 ps, clk_ring 591.8 ps: missed**; engines' registers 16.6 ps before the top's mean | | | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | | | `make check-scan-engine`, `check-scan-top`, run I |
-| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top 99.87% / 99.65% | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and I |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and I |
-| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and I |
+| top IR drop | 2.5% (3% with the engine's) | 1.282% VDD, 1.247% VSS (381.7 mW); with the engine's, 1.522% and 1.479% | not yet run | 1.283%, 1.248% (382.1 mW); 1.523% and 1.479% with the engine's | block-view runs and `make check-ir-split`, run J |
+| engine utilization over the L | 47% | 49.38% routed | | | `make check-utilization`, run J |
+| outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,014 and 262,685 um2 | same | same | goals checks, runs H and J |
+| channels between engines | at most 12 um | 9.720 to 9.828 um | same | same | `make check-channels`, run J |
+| SLVT share | at most 25% of cells | 2.3% engine, 3.9% top, 2.7% in all | not yet run | 2.3% engine, 3.9% top, 2.7% in all | `make check-slvt`, run J |
+| clock skew within a level | 58.8 ps | engine 26.2 ps; top 43.8 ps among its own registers (clk_core, SS) | not yet run | engine 31.3 ps; top as the base | `make check-clocks-engine`, `check-clocks-top`, run J |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top clk_core 544.6 ps, clk_ring 548.7 ps; engines' registers 20.8 ps before the top's mean | not yet run | engine 205.8 ps; top 544.6 ps and 548.7 ps; 20.5 ps before the mean | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | not yet run | engine 283 to 960 flops, top 2,432 to 12,043 | `make check-scan-engine`, `check-scan-top`, run J |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top not yet run | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and J |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top not yet run | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and J |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top not yet run | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and J |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
-| cells, engine / top | estimate 24,000 / 16,000 | 16,002 / 31,299 synthesized; 22,503 / 61,033 routed | 22,586 routed | 22,667 routed | size and placement, runs H and I |
+| cells, engine / top | estimate 24,000 / 16,000 | 16,002 / 31,299 synthesized; 22,503 / 62,619 routed | 22,586 routed | 22,667 routed | size and placement, runs H and J |
 
 Closed: specification, interface, review tables of the plan and of the
 revisions, reference model, Murphi models, RTL (frozen at 316a307),
 testbench with the tests of the ring node's three faults, constraints for
 both modes and levels, synthesis, scan with the top's flops at the tail of
 each chain, routing, GDS and hand-off views of both levels and all three
-revisions (`make handoff` in the main build at 1f20a28: 72 files), the
-engine's sign-off in every revision, all three tops open on `tool:` rows
-alone, the revisions as scripted ECOs with their patches, CI.
+revisions (`make handoff` in the main build at 564d2dd: 72 files), the
+engine's sign-off in every revision, the base and eco2 tops open on
+`tool:` rows alone, the own checks of the base and eco2, the revisions as scripted ECOs with their patches, CI.
 
 Open:
-- The top's clock insertion at SS (594.6 ps on `clk_core`, 591.8 ps on
-  `clk_ring`, against 588 ps), found by the project's own clock check on
-  the layout of record; two rows of the project's own in
-  [signoff/pending](signoff/pending).
-- The own checks of eco1 and eco2 on the layout of record.
 - `tool:` rows, each in [signoff/pending](signoff/pending) with its
   figure: power and IR stop on the engine's ring view and run with the
-  block view instead (380.9 mW, 1.28% and 1.33%); with the block view the
-  macros check counts the top's notch cells as overlaps (855,062, run I),
+  block view instead (381.7 mW, 1.282% and 1.247%); with the block view the
+  macros check counts the top's notch cells as overlaps (853,994, run J),
   while its other items pass; port skew takes the first engine's clock pin,
   which the `scan_in` ports feed as the RTL does, as a port register
   without the engine's insertion, and `make check-clocks-top` stands in for
-  the engines' registers against the top's mean (16.6 ps, within 30); the
+  the engines' registers against the top's mean (20.8 ps, within 30); the
   frozen check stops on a revision's top, whose start is the final layout
   itself, and the revision's make stands in (the engine LEF's byte
   comparison and the edge-wire comparison). These rows were tried again
-  with signoff 1.6d in runs H and I and stop as before.
+  with signoff 1.6d in run J and stop as before.
+- The eco1 top's sign-off and own checks on the layout of record.
 - The runs with the release bars (`--release`), not made on these layouts;
   they allow no open row, so each top's run would fail while its `tool:`
   rows stand.
+- Run J is hand calls of the same commands in the main build, not one
+  `make signoff` in a fresh clone.
 
-Listed weaknesses: the top's hold at FF is +4.8 ps in the base top's
-sign-off (+2.6 ps in run H's eco1 top on the layout before); the clock
-tree's insertion moves by some 40 ps between layouts with small placement
-changes; the crossing race C2 (ring reset as the core answers) is tested
+Listed weaknesses: the top's hold at FF is +4.9 ps in the base top's
+sign-off, and +4.4 ps in flat timing across both levels; the clock tree's
+insertion moved by some 40 ps between layouts with small placement changes
+before the gate copies, and stands 39 ps within the limit on the ring clock
+now; the crossing race C2 (ring reset as the core answers) is tested
 but was never seen to fail, even without its fix; mutant survivors that no
 test kills (engine: the first port's turn after a core reset, which the
 interface leaves free; top: a ring-settle bit that gives the same two hold
@@ -147,20 +143,16 @@ flag that needs metastability to matter); the mutant draw puts few mutants
 in the revisions' new logic; the engine flow under OpenROAD itself stops at
 its second global route on congestion beside the descriptor pins; the DRC
 deck samples windows (58 of 289 on the engine in run H, 533 of 2,664 on
-the top in run G), so a fault of the kind found in run G can stand in a window it did not
-draw; the top's view obstructs the engine's wires to 0.3 um from its edges, while
-the strip it opens at the notch's pins reaches 0.338 um, so engine wires
-0.300 to 0.338 um inside the notch's edge (and 0.04 um past it, by the M4
-end-of-line rule) are not shown to the top's router in the layout of record
-(`ENGINE_EDGE_DEPTH` in the top's make file; 0.4 would cover it, at the cost
-of a new layout and sign-off); the frozen check cannot judge a revision's top, whose keeping of the
-base's top rests on its construction and on the make's comparisons.
+the top in run G), so a fault of the kind found in run G can stand in a
+window it did not draw; the frozen check cannot judge a revision's top,
+whose keeping of the base's top rests on its construction and on the
+make's comparisons.
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 15.2 minutes in a fresh clone with an empty HOME at commit dbb925a, at low priority beside a top's sign-off; 10.8 minutes alone at f9d8ac1) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 17.1 minutes in a fresh clone with an empty HOME at commit 564d2dd, at low priority beside a top's sign-off; 10.8 minutes alone at f9d8ac1) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min and 5 h 46 min for all three revisions in runs D and E (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`); the own checks now take one timing session at a time, about an hour each beside the tops in run E, which by run E's times ends the second lane about when the last top ends |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
