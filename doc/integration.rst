@@ -400,7 +400,8 @@ testbench's sustained workload.
 
 The top's power in that run is 381.7 mW at TT on the workload, each engine
 counted at the 46.6 mW of its own sign-off run. The eco2 top's block-view
-run gave 382.1 mW with the same drop to 0.01% (run J).
+run gave 382.1 mW and the eco1 top's 381.9 mW, with the same drop to
+0.01% (run J).
 
 The engine's L-shaped view
 ==========================
@@ -556,9 +557,8 @@ base at commit 564d2dd (the same as at 1f20a28). In eco1 engine chain 0 takes th
 flops. Each line of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain was simulated on the final netlists of both
-levels (``make check-scan-engine`` and ``check-scan-top``: for the base and
-eco2 in run J, eco2's engines inside the top; for eco1 on run F's layout
-only).
+levels (``make check-scan-engine`` and ``check-scan-top``: for each revision
+in run J, its engines inside the top).
 
 Revisions
 =========
@@ -577,7 +577,7 @@ Revisions
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
      - engine SIGNOFF PASS (125 cells added, none moved, run H); top
-       SIGNOFF OPEN on its ``tool:`` rows alone on 1f20a28 (run I)
+       SIGNOFF OPEN on its ``tool:`` rows alone (run J)
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
@@ -605,8 +605,8 @@ TS_CONTROL (0x00030) reads back as 1 in eco2 alone.
 Open items
 ==========
 
-The first item below is the eco1 top's sign-off on the layout of record.
-The others are open in the sign-off's pending list. Those marked ``tool:`` are places where the
+The items below are open in the sign-off's pending list, but for the
+last, which has not been run. Those marked ``tool:`` are places where the
 sign-off command cannot serve this design, each with a check of the project
 that stands in for it.
 
@@ -616,9 +616,6 @@ that stands in for it.
 
    * - item
      - state
-   * - eco1 top on the layout of record
-     - Its sign-off and own checks were not yet made on 564d2dd; on 1f20a28
-       its top was SIGNOFF OPEN on its ``tool:`` rows alone (run I).
    * - ``rxe_top*-ring:power:run``, ``rxe_top*-ring:ir:run``
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power

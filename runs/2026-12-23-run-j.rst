@@ -124,6 +124,8 @@ folder.
    PASS  routing      6 of 6 items passed, 4256 s
    PASS  drc          3 of 3 items passed, 2576 s
    SIGNOFF OPEN rxe_top-ring (not signed off): 25 passed; open: power, ir, clocks
+   SIGNOFF OPEN rxe_top_eco2-ring (not signed off): 25 passed; open: frozen, power, ir, clocks
+   SIGNOFF OPEN rxe_top_eco1-ring (not signed off): 25 passed; open: frozen, power, ir, clocks
 
 .. list-table::
    :header-rows: 1
@@ -146,12 +148,12 @@ folder.
        93.3% and 90% in control; gatesim 20 of 20; throughput 1,305 Mseg/s
        (ACK stream 1,334); 62,619 cells placed
    * - base top, block view
-     - 23:52 to 00:17, beside it
+     - 23:52 to 00:12, beside it
      - PARTIAL as asked (power, IR, macros): power 381.7 mW; IR 1.282% on
        VDD and 1.247% on VSS; macros open on the overlap row alone (853,994
        overlaps, each a top cell in a notch)
    * - base, own checks
-     - 00:18 to 01:10, beside it
+     - 00:18 to 01:05, beside it
      - 10 of 10 pass. Scan shift through every chain of both levels; flat
        timing +40.1 ps setup at SS and +4.4 ps hold at FF (functional);
        utilization over the L 49.38%; channels 9.720 to 9.828 um; SLVT 2.3%
@@ -168,7 +170,7 @@ folder.
        power 382.1 mW, IR 1.283% on VDD and 1.248% on VSS, macros open on
        the overlap row alone
    * - eco2, own checks
-     - 01:10 to 02:21, beside it
+     - 01:31 to 02:21, beside it
      - 10 of 10 pass: scan shift (engine chains 283 to 960 flops, top 2,432
        to 12,043); flat timing +40.1 ps setup at SS and +4.6 ps hold at FF;
        utilization 49.46%; SLVT 2.3% engine, 3.9% top; engine clocks
@@ -176,8 +178,21 @@ folder.
        before the top's mean; IR with the engine's 1.523% and 1.479%; S4
        decision path +276.8 ps
    * - top of eco1, whole, and its block view
-     - from 02:21
-     - not ended when this record was written
+     - 02:21 to 03:40
+     - SIGNOFF OPEN: 25 passed; open only on its ``tool:`` rows: frozen,
+       power, IR, clocks (port skew). The base top's timing to the last
+       digit; equivalence and the RTL check against eco1's RTL (17,611
+       registers, 424 outputs); coverage 99.86% and 99.65%; mutants 93.3%
+       and 90%; gatesim 22 of 22. Block view: power 381.9 mW, IR 1.283% on
+       VDD and 1.248% on VSS, macros open on the overlap row alone
+   * - eco1, own checks
+     - 02:40 to 03:28, beside it
+     - 10 of 10 pass: scan shift (engine chains 283 to 949 flops, top 2,432
+       to 11,955); flat timing +40.1 ps setup at SS and +4.5 ps hold at FF;
+       utilization 49.42%; SLVT 2.3% engine, 3.9% top; engine clocks
+       200.7 ps; top clocks 544.6 and 548.7 ps, engines' registers 20.7 ps
+       before the top's mean; IR with the engine's 1.522% and 1.479%; S4
+       decision path +280.7 ps
 
 ``make check-clocks-top`` on the layout of record:
 

@@ -391,3 +391,23 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,619 cells
      - run J (OPEN on ``tool:`` rows alone; own checks 10 of 10)
+   * - 2026-12-23 564d2dd
+     - top of eco2
+     - sign-off of the eco2 top in the main build (run J)
+     - +130.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 62,619 cells
+     - run J (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 10)
+   * - 2026-12-23 564d2dd
+     - top of eco1
+     - sign-off of the eco1 top in the main build (run J)
+     - +130.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 62,619 cells
+     - run J (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 10)

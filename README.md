@@ -17,7 +17,7 @@ rule of RFC 7323 to eco1.
 ## Status
 
 Figures here are from commit 564d2dd (the layout of record) unless a row
-names another run. The base and eco2 tops are signed off on this layout, open on their `tool:` rows alone, and their own checks pass; the eco1 top's run on it is not yet made.
+names another run. All three tops are signed off on this layout, open on their `tool:` rows alone, and the own checks of every revision pass.
 
 The RTL of the base is frozen at commit 316a307 (specification, section RTL
 freeze), which mends three faults of the register ring's node, the one
@@ -57,8 +57,10 @@ the top's large clock gates copied by slice before its trees are built
   passes power (382.1 mW) and IR (1.283% VDD, 1.248% VSS). Its own checks
   pass 10 of 10 (clock insertion 544.6 and 548.7 ps, flat hold +4.6 ps at
   FF).
-- eco1 top: not yet signed off on this layout (run I's verdict on 1f20a28
-  was OPEN on `tool:` rows alone).
+- **eco1 top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed), run
+  J: the base's timing, equivalence and the RTL check against eco1's RTL,
+  gatesim 22 of 22; block view 381.9 mW, 1.283% VDD, 1.248% VSS. Its own
+  checks pass 10 of 10 (flat hold +4.5 ps at FF).
 - Earlier layouts since the mend: run I (1f20a28) signed off all three tops
   on their `tool:` rows alone but missed the own clock check (594.6 and
   591.8 ps; 564d2dd mends it); run G (c8cfa14) failed DRC at the tops on an
@@ -76,27 +78,27 @@ run H's engine figures and run J's tops.
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run H |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | not yet run on this layout | OPEN, `tool:` rows only (the base's and frozen) | run J |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run J |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | engine sign-off bench, run H; top, run J |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +49.2 ps SS, hold +7.0 ps FF; shift +286.6 ps | +48.8, +7.0; +278.9 | +48.8, +6.9; +273.4 | engine sign-off slack, run H |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +130.1 ps SS (+159.7 between registers), hold +4.9 ps FF (func); shift +547.1 ps | not yet run | same | top sign-off slack, run J |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +130.1 ps SS (+159.7 between registers), hold +4.9 ps FF (func); shift +547.1 ps | same | same | top sign-off slack, run J |
 | S4 decision path slack at SS | at least 100 ps kept for the ECOs | +277.0 ps | | | `make check-eco-room`, run J |
 | ECO size against its start | at most 300 cells added or moved per engine | | 125 added, 0 moved | 147 added, 0 moved | goals and frozen checks, run H |
 | engine frozen items | pins, outline, clock tree kept | | 0 changes (5 of 5 items) | 0 changes (5 of 5 items) | frozen check, run H |
 | top frozen items | netlist, placement, pins, outline, clock tree kept | | the base's routed top, the engine's LEF the base's byte for byte | same | revision's make (LEF `cmp`, edge wires compared); the frozen check stops (`tool:` row) |
-| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top not yet run | engine 4,061 registers; top as the base, against eco2's RTL | equiv and rtl checks, runs H and J |
+| equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top as the base, against eco1's RTL | engine 4,061 registers; top as the base, against eco2's RTL | equiv and rtl checks, runs H and J |
 | engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, run H |
-| top IR drop | 2.5% (3% with the engine's) | 1.282% VDD, 1.247% VSS (381.7 mW); with the engine's, 1.522% and 1.479% | not yet run | 1.283%, 1.248% (382.1 mW); 1.523% and 1.479% with the engine's | block-view runs and `make check-ir-split`, run J |
+| top IR drop | 2.5% (3% with the engine's) | 1.282% VDD, 1.247% VSS (381.7 mW); with the engine's, 1.522% and 1.479% | 1.283%, 1.248% (381.9 mW); 1.522% and 1.479% with the engine's | 1.283%, 1.248% (382.1 mW); 1.523% and 1.479% with the engine's | block-view runs and `make check-ir-split`, run J |
 | engine utilization over the L | 47% | 49.38% routed | | | `make check-utilization`, run J |
 | outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,014 and 262,685 um2 | same | same | goals checks, runs H and J |
 | channels between engines | at most 12 um | 9.720 to 9.828 um | same | same | `make check-channels`, run J |
-| SLVT share | at most 25% of cells | 2.3% engine, 3.9% top, 2.7% in all | not yet run | 2.3% engine, 3.9% top, 2.7% in all | `make check-slvt`, run J |
-| clock skew within a level | 58.8 ps | engine 26.2 ps; top 43.8 ps among its own registers (clk_core, SS) | not yet run | engine 31.3 ps; top as the base | `make check-clocks-engine`, `check-clocks-top`, run J |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top clk_core 544.6 ps, clk_ring 548.7 ps; engines' registers 20.8 ps before the top's mean | not yet run | engine 205.8 ps; top 544.6 ps and 548.7 ps; 20.5 ps before the mean | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | not yet run | engine 283 to 960 flops, top 2,432 to 12,043 | `make check-scan-engine`, `check-scan-top`, run J |
-| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top not yet run | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and J |
-| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top not yet run | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and J |
-| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top not yet run | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and J |
+| SLVT share | at most 25% of cells | 2.3% engine, 3.9% top, 2.7% in all | 2.3% engine, 3.9% top, 2.7% in all | 2.3% engine, 3.9% top, 2.7% in all | `make check-slvt`, run J |
+| clock skew within a level | 58.8 ps | engine 26.2 ps; top 43.8 ps among its own registers (clk_core, SS) | engine 26.5 ps; top as the base | engine 31.3 ps; top as the base | `make check-clocks-engine`, `check-clocks-top`, run J |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top clk_core 544.6 ps, clk_ring 548.7 ps; engines' registers 20.8 ps before the top's mean | engine 200.7 ps; top 544.6 ps and 548.7 ps; 20.7 ps before the mean | engine 205.8 ps; top 544.6 ps and 548.7 ps; 20.5 ps before the mean | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | engine 283 to 949 flops, top 2,432 to 11,955 | engine 283 to 960 flops, top 2,432 to 12,043 | `make check-scan-engine`, `check-scan-top`, run J |
+| coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top 99.86% / 99.65% | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, runs H and J |
+| mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, runs H and J |
+| gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, runs H and J |
 | descriptor in to command out per engine | at most 9 cycles | 8, or 9 after the exactly-5 rule | same | same | bench run latency |
 | cells, engine / top | estimate 24,000 / 16,000 | 16,002 / 31,299 synthesized; 22,503 / 62,619 routed | 22,586 routed | 22,667 routed | size and placement, runs H and J |
 
@@ -106,8 +108,8 @@ testbench with the tests of the ring node's three faults, constraints for
 both modes and levels, synthesis, scan with the top's flops at the tail of
 each chain, routing, GDS and hand-off views of both levels and all three
 revisions (`make handoff` in the main build at 564d2dd: 72 files), the
-engine's sign-off in every revision, the base and eco2 tops open on
-`tool:` rows alone, the own checks of the base and eco2, the revisions as scripted ECOs with their patches, CI.
+engine's sign-off in every revision, all three tops open on `tool:` rows
+alone, the own checks of every revision, the revisions as scripted ECOs with their patches, CI.
 
 Open:
 - `tool:` rows, each in [signoff/pending](signoff/pending) with its
@@ -122,7 +124,6 @@ Open:
   itself, and the revision's make stands in (the engine LEF's byte
   comparison and the edge-wire comparison). These rows were tried again
   with signoff 1.6d in run J and stop as before.
-- The eco1 top's sign-off and own checks on the layout of record.
 - The runs with the release bars (`--release`), not made on these layouts;
   they allow no open row, so each top's run would fail while its `tool:`
   rows stand.
