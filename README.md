@@ -17,7 +17,10 @@ rule of RFC 7323 to eco1.
 ## Status
 
 Figures here are from commit 564d2dd (the layout of record) unless a row
-names another run. All three tops are signed off on this layout, open on their `tool:` rows alone, and the own checks of every revision pass.
+names another run. The engines of all three revisions are SIGNOFF PASS.
+All three tops are SIGNOFF OPEN on this layout, open on their `tool:` rows
+alone (each with the project's own check standing in), so they are not
+signed off in the sign-off's sense; the own checks of every revision pass.
 
 The RTL of the base is frozen at commit 316a307 (specification, section RTL
 freeze), which mends three faults of the register ring's node, the one
@@ -61,8 +64,8 @@ the top's large clock gates copied by slice before its trees are built
   J: the base's timing, equivalence and the RTL check against eco1's RTL,
   gatesim 22 of 22; block view 381.9 mW, 1.283% VDD, 1.248% VSS. Its own
   checks pass 10 of 10 (flat hold +4.5 ps at FF).
-- Earlier layouts since the mend: run I (1f20a28) signed off all three tops
-  on their `tool:` rows alone but missed the own clock check (594.6 and
+- Earlier layouts since the mend: run I (1f20a28) left all three tops
+  SIGNOFF OPEN on their `tool:` rows alone but missed the own clock check (594.6 and
   591.8 ps; 564d2dd mends it); run G (c8cfa14) failed DRC at the tops on an
   M4 end-of-line pair between a top wire and an engine wire, which the
   top's view of the engine did not show (5faeb18 mends it); run F (9dee7f6)
