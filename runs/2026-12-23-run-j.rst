@@ -228,3 +228,5 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 564d2dd with an empty HOME, at low
 priority beside the eco2 top's sign-off: 12 of 12 steps passed in 1,025 s.
+In a fresh clone of 9d34830 (run J's records) with an empty HOME, alone: 12
+of 12 steps passed in 556 s.

@@ -71,7 +71,8 @@ the top's large clock gates copied by slice before its trees are built
   top's view of the engine did not show (5faeb18 mends it); run F (9dee7f6)
   missed the ring clock's insertion (c8cfa14 mends it).
 - CI: 12 of 12 steps in 1,025 s in a fresh clone of 564d2dd with an
-  empty HOME, at low priority beside the eco2 top's sign-off.
+  empty HOME, at low priority beside the eco2 top's sign-off, and in 556 s
+  alone in a fresh clone of 9d34830.
 
 The run records are in [runs/](runs/index.rst), with excerpts of the
 reports in [runs/excerpts/](runs/excerpts/): the engines' from run H, the
@@ -156,7 +157,7 @@ make's comparisons.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 17.1 minutes in a fresh clone with an empty HOME at commit 564d2dd, at low priority beside a top's sign-off; 10.8 minutes alone at f9d8ac1) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (12 of 12 passed in 9.3 minutes alone in a fresh clone with an empty HOME at commit 9d34830, and in 17.1 minutes at 564d2dd at low priority beside a top's sign-off) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min and 5 h 46 min for all three revisions in runs D and E (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`); the own checks now take one timing session at a time, about an hour each beside the tops in run E, which by run E's times ends the second lane about when the last top ends |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs |
