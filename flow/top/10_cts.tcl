@@ -1,6 +1,23 @@
 source $::env(FLOW_DIR)/top/corners.tcl
 read_constraints
 
+# the clock pins of the registers behind a gate, and the median place of a
+# list of instances
+proc gated_register_pins {gate} {
+  set pins {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc median_place {insts} {
+  set xs [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 0 }]]
+  set ys [lsort -integer [lmap inst $insts { lindex [$inst getLocation] 1 }]]
+  list [lindex $xs [expr {[llength $xs] / 2}]] [lindex $ys [expr {[llength $ys] / 2}]]
+}
+
 # A clock gate with few registers drives them through a branch of its own
 # behind the gate, and the tree delays every other sink of its clock to match
 # the latest one. Where placement has pulled one of them far from the rest,
@@ -16,17 +33,9 @@ proc gather_gated_registers {most reach} {
   set moved 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set registers {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
-        lappend registers [$iterm getInst]
-      }
-    }
+    set registers [lmap iterm [gated_register_pins $gate] { $iterm getInst }]
     if {[llength $registers] < 2 || [llength $registers] > $most} continue
-    set xs [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 0 }]]
-    set ys [lsort -integer [lmap inst $registers { lindex [$inst getLocation] 1 }]]
-    set x [lindex $xs [expr {[llength $xs] / 2}]]
-    set y [lindex $ys [expr {[llength $ys] / 2}]]
+    lassign [median_place $registers] x y
     foreach inst $registers {
       lassign [$inst getLocation] inst_x inst_y
       set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
@@ -52,50 +61,40 @@ gather_gated_registers 32 20
 # level or two. The copies share the gate's clock, enable and test enable,
 # so the registers see the same enable as before.
 proc split_gated_registers {most} {
-  global block dbu
+  global block
   set copies 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set gated [[$gate findITerm GCLK] getNet]
-    set registers {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal] && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
-        lappend registers $iterm
-      }
-    }
+    set registers [gated_register_pins $gate]
     set count [llength $registers]
     if {$count <= $most || [llength [$gated getITerms]] != $count + 1} continue
     set xs [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 0 }]
     set ys [lmap iterm $registers { lindex [[$iterm getInst] getLocation] 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set order [lsort -integer -index 0 [lmap iterm $registers { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]]
+    set order [lmap entry [lsort -integer -index 0 [lmap iterm $registers { list [lindex [[$iterm getInst] getLocation] $axis] $iterm }]] { lindex $entry 1 }]
     set slices [expr {($count + $most - 1) / $most}]
-    for {set slice 1} {$slice < $slices} {incr slice} {
-      set first [expr {$slice * $count / $slices}]
-      set last [expr {($slice + 1) * $count / $slices - 1}]
-      set members [lmap entry [lrange $order $first $last] { lindex $entry 1 }]
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$slice"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    # the gate keeps the first slice, and each other slice gets a copy
+    for {set slice 0} {$slice < $slices} {incr slice} {
+      set members [lrange $order [expr {$slice * $count / $slices}] [expr {($slice + 1) * $count / $slices - 1}]]
+      set owner $gate
+      if {$slice} {
+        set owner [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$slice"]
+        foreach pin {CLK ENA SE} {
+          [$owner findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_copy$slice"]
+        $net setSigType CLOCK
+        [$owner findITerm GCLK] connect $net
+        foreach iterm $members {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $owner setPlacementStatus PLACED
+        incr copies
       }
-      set net [odb::dbNet_create $block "[$gated getName]_copy$slice"]
-      $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      set mx [lsort -integer [lmap iterm $members { lindex [[$iterm getInst] getLocation] 0 }]]
-      set my [lsort -integer [lmap iterm $members { lindex [[$iterm getInst] getLocation] 1 }]]
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      $copy setLocation [lindex $mx [expr {[llength $mx] / 2}]] [lindex $my [expr {[llength $my] / 2}]]
-      $copy setPlacementStatus PLACED
-      incr copies
+      $owner setLocation {*}[median_place [lmap iterm $members { $iterm getInst }]]
     }
-    # the gate itself moves to the middle of the registers it keeps
-    set kept [lmap entry [lrange $order 0 [expr {$count / $slices - 1}]] { lindex $entry 1 }]
-    set kx [lsort -integer [lmap iterm $kept { lindex [[$iterm getInst] getLocation] 0 }]]
-    set ky [lsort -integer [lmap iterm $kept { lindex [[$iterm getInst] getLocation] 1 }]]
-    $gate setLocation [lindex $kx [expr {[llength $kx] / 2}]] [lindex $ky [expr {[llength $ky] / 2}]]
   }
   puts "clock gate copies: $copies"
   if {$copies} { detailed_placement }
