@@ -16,8 +16,9 @@ rule of RFC 7323 to eco1.
 
 ## Status
 
-Figures here are from commit 564d2dd (the layout of record) unless a row
-names another run. The engines of all three revisions are SIGNOFF PASS.
+Figures here are from commit 564d2dd (the layout of record, which the
+flow of every later commit repeats byte for byte) unless a row names
+another run. The engines of all three revisions are SIGNOFF PASS.
 All three tops are SIGNOFF OPEN on this layout, open on their `tool:` rows
 alone (each with the project's own check standing in), so they are not
 signed off in the sign-off's sense; the own checks of every revision pass.
