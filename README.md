@@ -72,8 +72,8 @@ the top's large clock gates copied by slice before its trees are built
   top's view of the engine did not show (5faeb18 mends it); run F (9dee7f6)
   missed the ring clock's insertion (c8cfa14 mends it).
 - CI: 12 of 12 steps in 1,025 s in a fresh clone of 564d2dd with an
-  empty HOME, at low priority beside the eco2 top's sign-off, and in 556 s
-  alone in a fresh clone of 9d34830.
+  empty HOME, at low priority beside the eco2 top's sign-off, in 556 s
+  alone in a fresh clone of 9d34830, and in 576 s alone at 309a8bb.
 
 The run records are in [runs/](runs/index.rst), with excerpts of the
 reports in [runs/excerpts/](runs/excerpts/): the engines' from run H, the
