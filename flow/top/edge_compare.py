@@ -5,7 +5,9 @@ from the base engine's wires near the edges (engine_edge_shapes.py) and from
 the obstructions of its view of the engine. A wire that the revision adds
 there is safe only where the view obstructed it already, and far enough
 inside that obstruction that no wire of the top comes near: this fails when
-an added shape comes within MARGIN of a place that the view leaves open.
+an added shape comes within MARGIN of a place that the view leaves open, or
+reaches outside the engine's outline, where the base's top was routed beside
+the base engine's shapes alone.
 
 usage: edge_compare.py BASE_EDGES REVISION_EDGES VIEW.lef OUTLINE.def MARGIN
 """
@@ -29,7 +31,7 @@ def read_edges(path):
         if not line.strip():
             continue
         fields = line.split()
-        if len(fields) != 5 or not re.fullmatch(r"M[456]", fields[0]):
+        if len(fields) != 5 or not re.fullmatch(r"M[1-6]|V[1-5]", fields[0]):
             sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
         shapes.add((fields[0], *(f"{float(v):.3f}" for v in fields[1:])))
     return shapes
@@ -72,16 +74,20 @@ def main():
     added = sorted(revision - base)
     failures = 0
     for layer, *corners in added:
-        if layer not in obstructions:
-            sys.exit(f"{sys.argv[3]}: no obstruction on {layer}")
-        open_area = outline - obstructions[layer]
         shape = db.Region(box(*corners))
-        near = shape.sized(margin) & open_area
-        verdict = "near an opening" if not near.is_empty() else "under the obstruction"
-        if not near.is_empty():
+        outside = shape - outline
+        if outside.is_empty() and layer not in obstructions:
+            sys.exit(f"{sys.argv[3]}: no obstruction on {layer}")
+        if not outside.is_empty():
+            verdict = "outside the outline"
+        elif not (shape.sized(margin) & (outline - obstructions[layer])).is_empty():
+            verdict = "near an opening"
+        else:
+            verdict = "under the obstruction"
+        if verdict != "under the obstruction":
             failures += 1
         print(f"added {layer} {' '.join(corners)}: {verdict}")
-    print(f"{len(added)} shapes added, {len(base - revision)} removed, {failures} within {sys.argv[5]} um of an opening")
+    print(f"{len(added)} shapes added, {len(base - revision)} removed, {failures} outside the outline or within {sys.argv[5]} um of an opening")
     sys.exit(1 if failures else 0)
 
 

@@ -8,6 +8,16 @@ M5 and M6 that lies within DEPTH of the L's outline and touches no signal
 pin, clipped to that band, as 'LAYER x1 y1 x2 y2' lines in microns in the
 engine's own coordinates. The view turns them into obstructions.
 
+It also writes the part outside the L of every shape of the engine's GDS on
+M1 to M6 and on the vias between them: the power rails on the south and
+north edges are half outside it, and the via stacks on them reach out to
+23 nm from it. The view's obstructions on M1 to M3 end at the L's
+outline, so without these the top's router would keep its spacing from the
+outline and not from the engine's metal, and could end a top wire within
+the corner-to-corner distance of a stack's M3 pad (20 nm, ASAP7 design rule
+manual, section 3.12, M3.S.6). These parts are rounded outward to the
+view's 1 nm grid.
+
 Around the inner end of each pin, within PIN_CLEARANCE of it, the engine's
 wires are left out. In the abstract a pin ends there, while in the layout
 the engine's wire goes on from it, so an obstruction there stands inside
@@ -24,6 +34,8 @@ import sys
 import klayout.db as db
 
 LAYERS = {"M4": 40, "M5": 50, "M6": 60}
+OUTSIDE_LAYERS = {"M1": 19, "V1": 21, "M2": 20, "V2": 25, "M3": 30, "V3": 35,
+                  "M4": 40, "V4": 45, "M5": 50, "V5": 55, "M6": 60}
 DRAWING = 0
 PIN = 251
 PIN_CLEARANCE = 0.05
@@ -104,9 +116,25 @@ def main():
                 if piece.num_points() != 4 or piece.area() != box.area():
                     sys.exit(f"{gds}: a {name} shape near the edge at {box} is not rectangular")
                 lines.append(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}")
+    inside = len(lines)
+    grid = round(0.001 / dbu)
+    for name, number in OUTSIDE_LAYERS.items():
+        drawing = layout.find_layer(number, DRAWING)
+        if drawing is None:
+            sys.exit(f"{gds}: no {name} drawing layer ({number}/{DRAWING})")
+        beyond = db.Region(top.begin_shapes_rec(drawing)) - outline
+        for polygon in beyond.merged().each():
+            for piece in polygon.decompose_trapezoids():
+                box = piece.bbox()
+                if piece.num_points() != 4 or piece.area() != box.area():
+                    sys.exit(f"{gds}: a {name} shape outside the outline at {box} is not rectangular")
+                left, bottom = (box.left // grid) * grid, (box.bottom // grid) * grid
+                right, top_edge = -((-box.right) // grid) * grid, -((-box.top) // grid) * grid
+                lines.append(f"{name} {left * dbu:.3f} {bottom * dbu:.3f} {right * dbu:.3f} {top_edge * dbu:.3f}")
     with open(out, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
-    print(f"{len(lines)} engine shapes within {depth} um of the edge, on no pin and over {PIN_CLEARANCE} um from a pin's inner end, written to {out}")
+    print(f"{inside} engine shapes within {depth} um of the edge, on no pin and over {PIN_CLEARANCE} um "
+          f"from a pin's inner end, and {len(lines) - inside} outside the outline, written to {out}")
 
 
 if __name__ == "__main__":

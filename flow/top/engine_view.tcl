@@ -5,7 +5,9 @@
 # obstructions are rewritten to cover the L on M1 to M6 and nothing above,
 # which leaves the notch and M7 to M9 to the top. The engine's own wires
 # near its edges (engine_edge_shapes.py, from its GDS) are obstructed on top
-# of that, since the strips left open for the pins would hide them.
+# of that, since the strips left open for the pins would hide them, and so
+# are the parts of its shapes that lie outside the L, on M1 to M6 and the
+# vias between them.
 lassign $argv lef_file outline_def view_file edge_file
 
 # the L from the outline in the engine's DEF
@@ -130,14 +132,15 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
   dict set obstructions $layer $boxes
 }
 
-# the engine's wires near its edges, none of them on a pin; an empty list
-# where the view is written from the estimate, which has no wires
+# the engine's wires near its edges, none of them on a pin, and its shapes
+# outside the L; an empty list where the view is written from the estimate,
+# which has no wires
 set edge_count 0
 if {$edge_file ne ""} {
   set channel [open $edge_file]
   foreach line [split [read $channel] \n] {
     if {[string trim $line] eq ""} continue
-    if {![regexp {^(M[456]) ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)$} $line -> layer x1 y1 x2 y2]} {
+    if {![regexp {^(M[1-6]|V[1-5]) ([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)$} $line -> layer x1 y1 x2 y2]} {
       error "$edge_file: cannot read '$line'"
     }
     dict lappend obstructions $layer [list $x1 $y1 $x2 $y2]
