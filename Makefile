@@ -201,6 +201,15 @@ test-six-engines:
 	$(SIX_ENGINES)/Vsix_engines_tb > $(SIX_ENGINES).out || (tail -20 $(SIX_ENGINES).out; exit 1)
 	tail -1 $(SIX_ENGINES).out
 
+# drawn cases of the short-edge spacing deck, each rule just inside its
+# distance and at it
+.PHONY: test-short-edges
+test-short-edges:
+	@mkdir -p $(BUILD)
+	$(PYTHON_EXE) tests/short_edges/cases.py $(BUILD)/short_edges_cases > $(BUILD)/short_edges_cases.out 2>&1 \
+	  || (cat $(BUILD)/short_edges_cases.out; exit 1)
+	tail -1 $(BUILD)/short_edges_cases.out
+
 # Every level and revision from its sources to GDS, then the sign-off of each
 # configuration and the project's own checks of each revision. Each runs even
 # after another one fails, and the last lines give every verdict. A top's run
@@ -265,7 +274,8 @@ checks-base: signoff-rxe_engine signoff-rxe_top_block_view
 define revision_checks
 checks-$(1): signoff-rxe_engine_$(1) signoff-rxe_top_$(1)_block_view
 	-$(SIGNOFF_CHECKS) CHECKS=$(BUILD)/$(1)/checks CHECK_ENGINE=$(BUILD)/$(1)/engine \
-	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
+	  CHECK_ENGINE_FINAL=$(BUILD)/$(1)/engine/18_final CHECK_TOP_GDS=$(BUILD)/handoff/rxe_top/$(1)/rxe_top.gds \
+	  IR_ENGINE_REPORT=$(SIGNOFF)/rxe_engine_$(1) \
 	  IR_TOP_REPORT=$(SIGNOFF)/rxe_top_$(1)_block_view > $(SIGNOFF)/checks-$(1).log 2>&1
 endef
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call revision_checks,$(revision))))

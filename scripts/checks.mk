@@ -4,6 +4,8 @@ CHECKS ?= $(BUILD)/checks
 CHECK_ENGINE ?= $(BUILD)/engine
 CHECK_TOP ?= $(BUILD)/top
 CHECK_VIEWS ?= $(CHECK_ENGINE)/views
+# the top's GDS with the revision's engine in it
+CHECK_TOP_GDS ?= $(CHECK_TOP)/rxe_top.gds
 CHECK_ENGINE_FINAL ?= $(CHECK_ENGINE)/15_final
 CHECK_THREADS ?= 4
 CHECK_TIMEOUT ?= 3600
@@ -32,7 +34,7 @@ IR_TOP_REPORT ?= $(BUILD)/signoff/rxe_top_block_view
 CLOCK_LIMITS_ENGINE ?= --max-skew 58.8 --max-insertion 294
 CLOCK_LIMITS_TOP ?= --max-skew 58.8 --max-insertion 588 --max-mean-offset 30
 
-CHECK_NAMES := scan-engine scan-top flat-timing utilization channels slvt clocks-engine clocks-top ir-split eco-room
+CHECK_NAMES := scan-engine scan-top flat-timing utilization channels slvt clocks-engine clocks-top ir-split eco-room short-edges
 .PHONY: checks $(addprefix check-,$(CHECK_NAMES))
 
 check-scan-engine:
@@ -83,6 +85,14 @@ check-eco-room:
 	  ENGINE_SPEF=$(ECO_ROOM_LAYOUT).spef SDC=constraints/rxe_engine_func.sdc REPORT=$(CHECKS)/eco_room.rpt \
 	  $(LAYOUT) -log $(CHECKS)/eco_room.log scripts/eco_room.tcl > /dev/null || (tail -5 $(CHECKS)/eco_room.log; exit 1)
 	cat $(CHECKS)/eco_room.rpt
+
+# M1 to M3 spacing at short edges on the whole of the top's GDS, the
+# engines' layout in it included, by each edge's own length (the ASAP7 design
+# rule manual, section 3.12); the sign-off's DRC reads only some windows of
+# the die and takes these rules from the flow's deck
+check-short-edges:
+	timeout $(CHECK_TIMEOUT) python3 scripts/short_edges.py $(CHECK_TOP_GDS) --top rxe_top \
+	  --work $(CHECKS)/short_edges --timeout $(CHECK_TIMEOUT)
 
 # every check runs, one after the other, and the last line names those that failed
 checks:

@@ -39,6 +39,7 @@ function_checks() {
 flow_checks() {
   step flow model-selftest make model-selftest
   step flow six-engines make test-six-engines
+  step flow short-edge-cases make test-short-edges
   step flow four-state make xcheck
   step flow synthesis make synth
   step flow engine-placement make engine
@@ -57,7 +58,7 @@ for group in function flow mutants; do
   cat "$results/$group.log"
 done
 # a group that stopped short leaves steps uncounted, which fails the run
-expected=12
+expected=13
 passed=$(cat "$results/passed" 2>/dev/null | wc -l)
 failed=$(cat "$results/failed" 2>/dev/null | wc -l)
 [ "$failed" -gt 0 ] && echo "failed steps: $(tr '\n' ' ' < "$results/failed")"
