@@ -741,6 +741,10 @@ north. Ring, scan and ``clk_ring`` pins lie on the engine's west edge.
 ``clk_core``, ``core_reset`` and ``engine_id`` enter on a notch edge. The
 engine routes M1 to M6 and carries its supply pins on M6 straps.
 
+The engine's power rails on its south and north edges lie half outside the
+L, and the via stacks on them reach up to 23 nm beyond it. The top keeps its
+spacing from those shapes as from the engine's wires near its edges.
+
 The vertical notch edge carries 516 pins (two 257-bit descriptor inputs and
 two credits). At one pin per two M4 tracks (0.096 um) they need 49.5 um of its
 67.5 um. The horizontal edge carries 228 pins (161 command, 65 event and two
