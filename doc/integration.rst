@@ -95,10 +95,8 @@ of its own. ``make handoff-base`` writes the base alone.
      - 0.18
 
 The sizes are those of ``make handoff`` in the main build at commit
-564d2dd (the layout of run J), which brought all 72 files of the three
-revisions up to date in 8 minutes at low priority beside run J's base top
-(57 written again; the engines' netlists, parasitics and chains were
-unchanged). The kit has one set of extraction rules, so
+3fcf934 (the layout of run K), which made all 72 files of the three
+revisions in some 10 minutes at low priority beside run K's base top. The kit has one set of extraction rules, so
 the three SPEF files of a level hold the same extraction and differ only in
 name. Each timing model was written in a session with its corner alone,
 since a second corner would lend the model its clock-to-output times. The models were written from the functional
@@ -115,14 +113,17 @@ registers inside their level and apply to its netlist with its SPEF, not to
 the timing model.
 
 Each view of the base was read back from the main build: the engine's at
-commit 1f20a28, whose engine views are byte for byte those of 564d2dd, and
-the top's at 564d2dd. Both LEF files read in OpenROAD (``rxe_top`` 364.932 × 719.820 um
+commit 1f20a28, whose engine sources and flow are those of 3fcf934, and
+the top's at 3fcf934. Both LEF files read in OpenROAD (``rxe_top`` 364.932 × 719.820 um
 with 991 signal and 2 supply pins, ``rxe_engine`` 167.346 × 167.400 um with
 832 and 2), and the six Liberty files in OpenSTA. Each SDC was read in
 OpenSTA on its level's netlist and SS parasitics and gave the same setup and
 hold slack as the source constraints of that mode, for example +40.1 ps of
-setup and +24.0 ps of hold in the engine's functional mode and +148.5 and
-+13.4 ps in the top's, with the engine's model in the top. Both GDS files read in KLayout with one top cell,
+setup and +24.0 ps of hold in the engine's functional mode. The top's
+functional SDC, read in OpenSTA at 3fcf934 on its netlist and SS
+parasitics with the engine's SS model, gives +124.0 ps of setup and +10.7
+ps of hold, near the sign-off's +120.4 and +11.3 ps at SS (that read-back
+was not repeated with the source constraints). Both GDS files read in KLayout with one top cell,
 and the top's holds eight instances of the engine.
 
 Pins
@@ -132,8 +133,8 @@ Every top port is registered next to its pin. Signal pins are 0.024 um wide
 and 0.192 um deep, one on every second track (0.096 um), on M4 along the west
 and east edges and on M5 along the north edge. The south edge has no pins.
 Positions are the pins' centres in the block's frame, with the origin at its
-south-west corner, as laid out at commit 564d2dd (run J), in the same places
-as at 1f20a28.
+south-west corner, as laid out at commit 3fcf934 (run K), in the same places
+as at 564d2dd and 1f20a28.
 
 .. list-table::
    :header-rows: 1
@@ -215,21 +216,21 @@ Clocks and resets
      - 1.176 ns (850 MHz)
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 422 to 506 ps at SS and 265 to 315 ps at FF.
+       top's model 429 to 517 ps at SS and 274 to 319 ps at FF.
    * - ``clk_ring``
      - 8.0 ns (125 MHz), asynchronous to ``clk_core``
      - 10.0 ns (100 MHz)
      - Uncertainty 35 ps for setup and 8 ps for hold. Insertion in the
-       top's model 463 to 510 ps at SS and 301 to 335 ps at FF.
+       top's model 449 to 503 ps at SS and 292 to 328 ps at FF.
 
 The insertion figures are the models' minimum and maximum clock tree paths
 of the rising edge, on which every register is clocked, at their smallest
-input slew (``make handoff`` in the main build at commit 564d2dd). The
+input slew (``make handoff`` in the main build at commit 3fcf934). The
 latest register clock in the whole block, the engines' registers included,
-is 544.6 ps on ``clk_core`` and 548.7 ps on ``clk_ring`` at SS, within the
-specification's 588 ps. The engines' registers are 20.8 ps (core) and 5.6
+is 556.8 ps on ``clk_core`` and 541.2 ps on ``clk_ring`` at SS, within the
+specification's 588 ps. The engines' registers are 22.0 ps (core) and 9.0
 ps (ring) before the top's mean, within the 30 ps allowed (``make
-check-clocks-top``, run J). In shift mode both clock
+check-clocks-top``, run K). In shift mode both clock
 ports run at 10 ns and no path joins the two domains, since no scan chain
 mixes them.
 
@@ -302,15 +303,15 @@ is held at 1. In shift mode it therefore leaves the paths launched by
 registers behind clock gates unconstrained, most of them shift paths into
 the next flop's scan input (4,612 endpoints in the engine and 21,871 in the
 top, read back in the main build, the engine at commit 1f20a28 and the top
-at 564d2dd), and the sign-off's
+at 3fcf934), and the sign-off's
 timing check times them. The engine passes shift mode at +286.6 ps setup at
-SS (engine sign-off, run H).
+SS (engine sign-off, runs H and K).
 
 Within the block the engine's ports take 40% of each period as external
 delay (470 ps on the core and 3.2 ns on the ring, 4.0 ns in shift mode), as
 the specification derives in section "Engine boundary". Flat timing across
-both levels gives +40.1 ps setup at SS and +4.4 ps hold at FF in functional
-mode (``make check-flat-timing``, run J).
+both levels gives +40.1 ps setup at SS and +2.9 ps hold at FF in functional
+mode (``make check-flat-timing``, run K).
 
 Power grid, bumps and IR drop
 =============================
@@ -386,33 +387,33 @@ testbench's sustained workload.
      - 0.5%
      - 0.24%
      - 0.23%
-     - engine sign-off, run H (93615e5)
+     - engine sign-off, run K (3fcf934)
    * - top grid, engines as blocks
      - 2.5%
      - 1.282%
-     - 1.247%
-     - top power and IR with the engine's view as a block, run J (564d2dd)
+     - 1.322%
+     - top power and IR with the engine's view as a block, run K (3fcf934)
    * - both levels
      - 3%
-     - 1.522%
-     - 1.479%
-     - ``make check-ir-split``, run J
+     - 1.521%
+     - 1.553%
+     - ``make check-ir-split``, run K
 
-The top's power in that run is 381.7 mW at TT on the workload, each engine
+The top's power in that run is 381.5 mW at TT on the workload, each engine
 counted at the 46.6 mW of its own sign-off run. The eco2 top's block-view
-run gave 382.1 mW and the eco1 top's 381.9 mW, with the same drop to
-0.01% (run J).
+run gave 381.8 mW and the eco1 top's 381.6 mW, with the same drop to
+0.001% (run K).
 
 The engine's L-shaped view
 ==========================
 
 The engine is an L of 167.346 × 167.400 um less its notch of 58.590 ×
 66.960 um, which lies at the north-east corner in the engine's own frame and
-belongs to the top. The eight engines are placed as below (run J), and the
+belongs to the top. The eight engines are placed as below (run K), and the
 notches of rows 0 and 1 and of rows 2 and 3 face each other across the
 channel between the rows, forming pocket A (group A, engines 0 to 3) and
 pocket B (group B, engines 4 to 7). The channels between engines are 9.720 um wide between the rows and 9.828 um
-across the spine (``make check-channels``, run J).
+across the spine (``make check-channels``, run K).
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +468,10 @@ The engine has three LEF views with the same outline, pins and SYMMETRY X Y.
    * - ``rxe_engine.lef``, hand-off
      - BLOCK
      - obstructions over the L on M1 to M6, with a corridor from each
-       notch-edge pin to the edge on the pin's layer
+       notch-edge pin to the edge on the pin's layer; they end at the L's
+       outline, and do not show the rails and via stacks that reach up to
+       23 nm beyond its south and north edges, so a router that places the
+       engine alone must keep that much more from those edges
    * - ``build/top/rxe_engine_view.lef``
      - RING
      - the top's layout, its routing and every check of the top's sign-off
@@ -483,8 +487,12 @@ on M1 to M6 and leave the notch and M7 to M9 to the top, so that the top's
 cells are placed in the notch and its wires cross the engines on M7. Along
 each edge that carries pins the view leaves the pins' layer open to just
 past the pins, and obstructs there the engine's own wires within 0.4 um of
-the edge, taken from its GDS, except within 0.05 um of a pin's inner end; a
-revision's make stops if its engine adds a wire near such an opening. The
+the edge, taken from its GDS, except within 0.05 um of a pin's inner end. It
+also obstructs the parts of the engine's shapes that lie outside the L, on
+M1 to M6 and the vias between them: the power rails on the engine's south
+and north edges lie half outside the L, and the via stacks on them reach up
+to 23 nm beyond it. A revision's make stops if its engine adds a wire near
+such an opening or outside the L. The
 grid generator joins only block macros, so the top's power stage turns the
 engine into a block while it builds the grid and back into a ring after.
 
@@ -552,13 +560,13 @@ inverting output, so the data are inverted once at every flop.
      - 2,432
 
 The counts are those of ``rxe_top.chains`` and ``rxe_engine.chains`` of the
-base at commit 564d2dd (the same as at 1f20a28). In eco1 engine chain 0 takes the revision's 9 new flops
+base at commit 3fcf934 (the same as at 564d2dd and 1f20a28). In eco1 engine chain 0 takes the revision's 9 new flops
 (949), and in eco2 its 11 more (960), so top chain 0 grows by 72 and 160
 flops. Each line of ``rxe_top.chains`` gives the chain and a top flop, or an engine instance where the chain passes
 through that engine, in shift order from ``scan_in``. ``rxe_engine.chains``
 gives each engine chain's flops in the same way. A shift through every chain was simulated on the final netlists of both
 levels (``make check-scan-engine`` and ``check-scan-top``: for each revision
-in run J, its engines inside the top).
+in run K, its engines inside the top).
 
 Revisions
 =========
@@ -572,17 +580,18 @@ Revisions
      - state
    * - base
      - without the RFC 5961 mitigations
-     - engine SIGNOFF PASS (run H); top SIGNOFF OPEN on its ``tool:`` rows
-       alone (run J)
+     - engine SIGNOFF PASS (run K); top SIGNOFF OPEN on its ``tool:`` rows
+       alone (run K)
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
-     - engine SIGNOFF PASS (125 cells added, none moved, run H); top
-       SIGNOFF OPEN on its ``tool:`` rows alone (run J)
+     - engine SIGNOFF PASS (125 cells added, none moved, run K); top
+       run K running at this commit (SIGNOFF OPEN on its ``tool:`` rows alone
+       on the layout of run J)
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT
-     - engine SIGNOFF PASS (147 cells added on eco1, none moved, run H);
-       top SIGNOFF OPEN on its ``tool:`` rows alone (run J)
+     - engine SIGNOFF PASS (147 cells added on eco1, none moved, run K);
+       top SIGNOFF OPEN on its ``tool:`` rows alone (run K)
 
 A revision is chosen by taking both folders of its name,
 ``build/handoff/rxe_top/REVISION/`` and ``build/handoff/rxe_engine/REVISION/``,
@@ -606,7 +615,8 @@ Open items
 ==========
 
 The items below are open in the sign-off's pending list, but for the
-last, which has not been run. Those marked ``tool:`` are places where the
+last two: the runs with the release bars, which have not been run, and the
+spacing at short edges, which the project's own check measures. Those marked ``tool:`` are places where the
 sign-off command cannot serve this design, each with a check of the project
 that stands in for it.
 
@@ -620,11 +630,11 @@ that stands in for it.
      - ``tool:`` The power check counts only CLASS BLOCK instances as macros
        and stops on the engine's ring view, and the IR check takes its power
        from it. The run with the engine's view as a block stands in and
-       passes (381.7 mW, 1.282% on VDD and 1.247% on VSS, run J).
+       passes (381.5 mW, 1.282% on VDD and 1.322% on VSS, run K).
    * - ``rxe_top*-block:macros:overlap``
      - ``tool:`` With the block view the macros check judges each engine by
-       its bounding box, which holds the top's cells in the notch (853,994
-       overlaps, every one a top cell in a notch, run J). Its other items
+       its bounding box, which holds the top's cells in the notch (854,010
+       overlaps, every one a top cell in a notch, run K). Its other items
        pass: placement inside the die and on the grid, the engine's supply
        pins, and the agreement of its LEF, Liberty and model.
    * - ``rxe_top*-ring:clocks:port_skew/func/SS/clk_core``, and the same at
@@ -632,8 +642,8 @@ that stands in for it.
      - ``tool:`` The ``scan_in`` ports feed the first engine's scan inputs as
        the RTL does, and the port-skew check takes that engine's clock pin as
        their port register, without the engine's own insertion of 137 to 170
-       ps at SS (0.17974 ns against 0.0588 ns at SS, run J). The project's
-       clock check finds the engines' registers 20.8 ps before the top's mean
+       ps at SS (0.17256 ns against 0.0588 ns at SS, run K). The project's
+       clock check finds the engines' registers 22.0 ps before the top's mean
        at SS, within the 30 ps allowed.
    * - ``rxe_top_eco*-ring:frozen:run``
      - ``tool:`` A revision's top is the base's routed top, which is also the
@@ -647,3 +657,15 @@ that stands in for it.
    * - runs with the release bars (``--release``)
      - Not run on these layouts. The release bars allow no open row, so a
        top's run fails while its ``tool:`` rows stand.
+   * - spacing at short edges, ``make check-short-edges``
+     - Open, and the check fails. By the letter of the ASAP7 design rule
+       manual (section 3.12), M3.S.2 asks 25 nm between an edge of 36 nm or
+       less and the side of a longer one. The base top's GDS breaks it at
+       6,624 places of the top's own and at 1,075 inside the engine's
+       layout, at each of the eight engines, 15,224 on the die (run K),
+       each a power grid via stack's 34 nm M3 pad edge 20 or 21 nm from a
+       signal wire's side, or in 88 a signal via's 18 nm M3 end 20 nm from
+       such a pad's side. The router's rules from the kit's technology LEF
+       allow these. The sign-off's DRC passes, and the other 17 rules of
+       the check have no marker on the whole die, corner-to-corner spacing
+       (M3.S.6) among them.

@@ -411,3 +411,43 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,619 cells
      - run J (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 10)
+   * - 2026-12-23 564d2dd
+     - top, all three
+     - the whole GDS with the short-edge deck (run K)
+     -
+     -
+     -
+     -
+     - M3.S.6 1, M3.S.2 7,559
+     - 62,619 cells
+     - run K (the M3.S.6 place at an engine's south edge, which the sign-off's DRC did not show)
+   * - 2026-12-23 3fcf934
+     - engine, eco1, eco2
+     - sign-off of each in the main build, side by side (run K)
+     - +48.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 22,503 to 22,667 cells
+     - run K (three engines PASS, run H's figures)
+   * - 2026-12-23 3fcf934
+     - top
+     - sign-off of the base top in the main build (run K)
+     - +120.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 62,356 cells
+     - run K (OPEN on ``tool:`` rows alone; own checks 10 of 11: the short-edge check fails on M3.S.2)
+   * - 2026-12-23 3fcf934
+     - top of eco2
+     - sign-off of the eco2 top in the main build (run K)
+     - +120.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 62,356 cells
+     - run K (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 11: the short-edge check fails on M3.S.2)
