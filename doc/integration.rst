@@ -585,8 +585,7 @@ Revisions
    * - eco1
      - challenge ACK of RFC 5961, with CHALLENGE_BUDGET
      - engine SIGNOFF PASS (125 cells added, none moved, run K); top
-       run K running at this commit (SIGNOFF OPEN on its ``tool:`` rows alone
-       on the layout of run J)
+       SIGNOFF OPEN on its ``tool:`` rows alone (run K)
    * - eco2
      - eco1 and the timestamp rule of RFC 7323, with TS_CONTROL and
        TS_DROP_COUNT

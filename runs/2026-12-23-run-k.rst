@@ -111,6 +111,7 @@ runs with ``-j 3`` and the own checks beside them), by hand.
    PASS  routing      6 of 6 items passed, 4358 s
    SIGNOFF OPEN rxe_top-ring (not signed off): 25 passed; open: power, ir, clocks; not applicable: frozen, macros, antenna, rebuilt, faults, record
    SIGNOFF OPEN rxe_top_eco2-ring (not signed off): 25 passed; open: frozen, power, ir, clocks; not applicable: macros, antenna, rebuilt, faults, record
+   SIGNOFF OPEN rxe_top_eco1-ring (not signed off): 25 passed; open: frozen, power, ir, clocks; not applicable: macros, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +183,23 @@ runs with ``-j 3`` and the own checks beside them), by hand.
        engines' registers 21.6 ps before the top's mean; IR with the
        engine's 1.523% and 1.553%
    * - top of eco1, whole, and its block view
-     - from 00:53
-     - running at this commit
+     - 00:53 to 02:02
+     - SIGNOFF OPEN: 25 passed; open only on its ``tool:`` rows: frozen,
+       power, IR, clocks (port skew). The base top's timing to the last
+       digit; equivalence and the RTL check against eco1's RTL (17,611
+       registers, 424 outputs); coverage 99.86% and 99.65%; mutants 93.3%
+       and 90%; gatesim 22 of 22. Block view (00:54 to 01:13): power 381.6
+       mW, IR 1.282% on VDD and 1.322% on VSS, macros open on the overlap
+       row alone
    * - eco1, own checks
-     - from 01:03, beside it
-     - running at this commit
+     - 01:03 to 02:14, beside it
+     - 10 of 11 pass; ``check-short-edges`` fails on M3.S.2 at 7,697
+       places (1,073 in the eco1 engine, 6,624 in the top), with no M3.S.6
+       marker. Scan shift (engine chains 283 to 949 flops, top 2,432 to
+       11,955); flat timing +2.9 ps hold at FF; utilization 49.42%; SLVT
+       2.3% engine, 3.4% top; engine clocks 200.7 ps; top clocks 556.8 and
+       541.2 ps, engines' registers 21.8 ps before the top's mean; IR with
+       the engine's 1.522% and 1.553%; S4 decision path +280.7 ps
 
 ``make check-clocks-top`` on the layout of record:
 

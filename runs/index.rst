@@ -451,3 +451,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,356 cells
      - run K (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 11: the short-edge check fails on M3.S.2)
+   * - 2026-12-23 3fcf934
+     - top of eco1
+     - sign-off of the eco1 top in the main build (run K)
+     - +120.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 62,356 cells
+     - run K (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 11: the short-edge check fails on M3.S.2)

@@ -77,18 +77,18 @@ rxe_top_eco1-ring,bench_cycles,10704
 rxe_top_eco1-ring,bench_measure_end_ns,11976
 rxe_top_eco1-ring,bench_measure_start_ns,8448
 rxe_top_eco1-ring,bench_throughput_mseg_s,1305
-rxe_top_eco1-ring,cell_area_um2,10611
+rxe_top_eco1-ring,cell_area_um2,10558.9
 rxe_top_eco1-ring,core_area_um2,260347
 rxe_top_eco1-ring,die_area_um2,262685
 rxe_top_eco1-ring,excepted_endpoints,292
 rxe_top_eco1-ring,exceptions,18
-rxe_top_eco1-ring,hold_slack_ns,0.004885
+rxe_top_eco1-ring,hold_slack_ns,0.002594
 rxe_top_eco1-ring,max_delays_ns,9.176
 rxe_top_eco1-ring,period_ns,1.176
-rxe_top_eco1-ring,setup_slack_ns,0.130149
+rxe_top_eco1-ring,setup_slack_ns,0.120355
 rxe_top_eco1-ring,synth_cells,31299
 rxe_top_eco1-ring,timed_endpoints,80740
-rxe_top_eco1-ring,wire_length_um,1.44329e+06
+rxe_top_eco1-ring,wire_length_um,1.43217e+06
 rxe_top_eco2-ring,bench_ack_throughput_mseg_s,1334
 rxe_top_eco2-ring,bench_cycles,10704
 rxe_top_eco2-ring,bench_measure_end_ns,11976

@@ -21,7 +21,7 @@ the main build of a new machine, unless a row names another run. The
 engines of all three revisions are SIGNOFF PASS. The tops are SIGNOFF OPEN
 on this layout, open on their `tool:` rows alone (each with the project's
 own check standing in), so they are not signed off in the sign-off's
-sense. Of the eleven own checks, ten pass for each revision run so far;
+sense. Of the eleven own checks, ten pass for each revision;
 the short-edge spacing check fails on M3.S.2 (below, under Open).
 
 The RTL of the base is frozen at commit 316a307 (specification, section RTL
@@ -68,7 +68,12 @@ L (3fcf934). The top was laid out again from its floorplan for the last.
   checks pass 10 of 11 (flat hold +2.9 ps at FF; clock insertion 556.8 and
   541.2 ps); the short-edge check fails on M3.S.2 at 7,694 places (1,070
   in its engine, 6,624 in the top), with no M3.S.6 marker.
-- **eco1 top**: its run K sign-off and own checks were still running at this commit; run J (564d2dd) left it SIGNOFF OPEN on its `tool:` rows alone.
+- **eco1 top: SIGNOFF OPEN, with only `tool:` rows open** (25 passed),
+  run K: the base's timing, equivalence and the RTL check against eco1's
+  RTL, gatesim 22 of 22; block view 381.6 mW, 1.282% VDD, 1.322% VSS. Its
+  own checks pass 10 of 11 (flat hold +2.9 ps at FF); the short-edge check
+  fails on M3.S.2 at 7,697 places (1,073 in its engine, 6,624 in the top),
+  with no M3.S.6 marker.
 - Earlier layouts since the mend: run J (564d2dd) left all three tops
   SIGNOFF OPEN on their `tool:` rows alone, but their GDS broke M3.S.6 at
   x 246.635, y 542.136 um, a top M3 wire's end 14 nm from the corner of
@@ -89,24 +94,24 @@ holds run K's figures.
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run K |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | run K running | OPEN, `tool:` rows only (the base's and frozen) | run K |
+| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run K |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | sign-off bench of each level, run K |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +49.2 ps SS, hold +7.0 ps FF; shift +286.6 ps | +48.8, +7.0; +278.9 | +48.8, +6.9; +273.4 | engine sign-off slack, run K |
-| top clock, routed | 1.176 ns at SS, hold at FF | setup +120.4 ps SS (from the `cmd0_ready` input; outputs +134.3), hold +2.6 ps FF (func); shift +543.8 ps | run K running | same | top sign-off slack, run K |
+| top clock, routed | 1.176 ns at SS, hold at FF | setup +120.4 ps SS (from the `cmd0_ready` input; outputs +134.3), hold +2.6 ps FF (func); shift +543.8 ps | same | same | top sign-off slack, run K |
 | S4 decision path slack at SS | at least 100 ps kept for the ECOs | +277.0 ps | | | `make check-eco-room`, run K |
 | ECO size against its start | at most 300 cells added or moved per engine | | 125 added, 0 moved | 147 added, 0 moved | goals and frozen checks, run K |
 | engine frozen items | pins, outline, clock tree kept | | 0 changes (5 of 5 items) | 0 changes (5 of 5 items) | frozen check, run K |
 | top frozen items | netlist, placement, pins, outline, clock tree kept | | the base's routed top, the engine's LEF the base's byte for byte | same | revision's make (LEF `cmp`, edge wires compared); the frozen check stops (`tool:` row) |
 | equivalence | final netlist equal to the RTL | engine 4,041 registers, 856 macro inputs; top 17,611 registers, 424 outputs, 4,512 macro inputs | engine 4,050 registers; top as the base, against eco1's RTL | engine 4,061 registers; top as the base, against eco2's RTL | equiv and rtl checks, run K |
 | engine IR drop | 0.5% (the top 2.5%, 3% together) | 0.24% VDD, 0.23% VSS | 0.24%, 0.23% | 0.24%, 0.23% | engine sign-off ir, run K |
-| top IR drop | 2.5% (3% with the engine's) | 1.282% VDD, 1.322% VSS (381.5 mW); with the engine's, 1.521% and 1.553% | run K running | 1.283%, 1.322% (381.8 mW); 1.523% and 1.553% with the engine's | block-view runs and `make check-ir-split`, run K |
+| top IR drop | 2.5% (3% with the engine's) | 1.282% VDD, 1.322% VSS (381.5 mW); with the engine's, 1.521% and 1.553% | 1.282%, 1.322% (381.6 mW); 1.522% and 1.553% with the engine's | 1.283%, 1.322% (381.8 mW); 1.523% and 1.553% with the engine's | block-view runs and `make check-ir-split`, run K |
 | engine utilization over the L | 47% | 49.38% routed | | | `make check-utilization`, run K |
 | outline | engine box at most 28,500 um2, top at most 270,400 um2 | 28,014 and 262,685 um2 | same | same | goals checks, run K |
 | channels between engines | at most 12 um | 9.720 to 9.828 um | same | same | `make check-channels`, run K |
-| SLVT share | at most 25% of cells | 2.3% engine, 3.4% top, 2.6% in all | run K running | 2.3% engine, 3.4% top, 2.5% in all | `make check-slvt`, run K |
-| clock skew within a level | 58.8 ps | engine 26.2 ps; top 50.7 ps among its own registers (clk_core, SS) | run K running | engine 31.3 ps; top as the base | `make check-clocks-engine`, `check-clocks-top`, run K |
-| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top clk_core 556.8 ps, clk_ring 541.2 ps; engines' registers 22.0 ps before the top's mean | run K running | engine 205.8 ps; top 556.8 ps and 541.2 ps; 21.6 ps before the mean | same |
-| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | run K running | engine 283 to 960 flops, top 2,432 to 12,043 | `make check-scan-engine`, `check-scan-top`, run K |
+| SLVT share | at most 25% of cells | 2.3% engine, 3.4% top, 2.6% in all | 2.3% engine, 3.4% top, 2.5% in all | 2.3% engine, 3.4% top, 2.5% in all | `make check-slvt`, run K |
+| clock skew within a level | 58.8 ps | engine 26.2 ps; top 50.7 ps among its own registers (clk_core, SS) | engine 26.5 ps; top as the base | engine 31.3 ps; top as the base | `make check-clocks-engine`, `check-clocks-top`, run K |
+| clock insertion | engine 294 ps, top 588 ps at SS | engine 200.3 ps; top clk_core 556.8 ps, clk_ring 541.2 ps; engines' registers 22.0 ps before the top's mean | engine 200.7 ps; top 556.8 ps and 541.2 ps; 21.8 ps before the mean | engine 205.8 ps; top 556.8 ps and 541.2 ps; 21.6 ps before the mean | same |
+| scan chains | every chain shifts | 5 engine chains (283 to 940 flops), 5 top chains through all engines (2,432 to 11,883 flops) | engine 283 to 949 flops, top 2,432 to 11,955 | engine 283 to 960 flops, top 2,432 to 12,043 | `make check-scan-engine`, `check-scan-top`, run K |
 | coverage | 90% of lines and branches | engine 99.8% / 99.0%, top 99.86% / 99.27% | engine 99.8% / 99.5%, top 99.86% / 99.65% | engine 99.8% / 99.6%, top 99.87% / 99.66% | sign-off coverage, run K |
 | mutants caught | 85% of 30, 70% of 20 in control | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | engine 100% / 95%, top 93.3% / 90% | sign-off mutants, run K |
 | gate-level bench | passes on the synthesized and final netlists | engine 20 of 20, top 20 of 20 | engine 22 of 22, top 22 of 22 | engine 24 of 24, top 24 of 24 | sign-off gatesim, run K |
