@@ -243,3 +243,5 @@ CI
 
 ``.ci/run`` in a fresh clone of commit 9f8c9ce with an empty HOME, at low
 priority beside the base top's sign-off: 13 of 13 steps passed in 1,360 s.
+In a fresh clone of 54adda1 (run K's records) with an empty HOME, alone: 13
+of 13 steps passed in 530 s.

@@ -84,8 +84,9 @@ L (3fcf934). The top was laid out again from its floorplan for the last.
   it); run G (c8cfa14) failed DRC at the tops on an M4 end-of-line pair
   between a top wire and an engine wire (5faeb18 mends it); run F (9dee7f6)
   missed the ring clock's insertion (c8cfa14 mends it).
-- CI: 13 of 13 steps in 1,360 s in a fresh clone of 9f8c9ce with an
-  empty HOME, at low priority beside the base top's sign-off.
+- CI: 13 of 13 steps in 530 s alone in a fresh clone of 54adda1 with an
+  empty HOME, and in 1,360 s at 9f8c9ce at low priority beside the base
+  top's sign-off.
 
 The run records are in [runs/](runs/index.rst), with excerpts of the
 reports in [runs/excerpts/](runs/excerpts/) from run K. `runs/signoff.csv`
@@ -188,7 +189,7 @@ comparisons.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, the short-edge deck's drawn cases, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (13 of 13 passed in 22.7 minutes in a fresh clone of 9f8c9ce with an empty HOME, at low priority beside a top's sign-off; 12 steps before it took 9.3 minutes alone at 9d34830) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, the short-edge deck's drawn cases, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (13 of 13 passed in 8.8 minutes alone in a fresh clone of 54adda1 with an empty HOME, and in 22.7 minutes at 9f8c9ce at low priority beside a top's sign-off) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min and 5 h 46 min for all three revisions in runs D and E (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`); the own checks now take one timing session at a time, about an hour each beside the tops in run E, which by run E's times ends the second lane about when the last top ends |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs, and M1 to M3 spacing at short edges over the whole top GDS (`make check-short-edges`, some 23 minutes and 8 GB) |
