@@ -98,39 +98,42 @@ def main():
     outline_points = [(round(x / units / dbu), round(y / units / dbu)) for x, y in points]
     outline = db.Region(db.Polygon([db.Point(x, y) for x, y in outline_points]))
     band = outline - outline.sized(-round(depth / dbu))
-    lines = []
-    for name, number in LAYERS.items():
+    def drawing_layer(name, number):
         drawing = layout.find_layer(number, DRAWING)
         if drawing is None:
             sys.exit(f"{gds}: no {name} drawing layer ({number}/{DRAWING})")
-        metal = db.Region(top.begin_shapes_rec(drawing)).merged()
+        return drawing
+
+    def rectangles(region, name, where):
+        """The region as boxes, which must be rectangles."""
+        for polygon in region.merged().each():
+            for piece in polygon.decompose_trapezoids():
+                box = piece.bbox()
+                if piece.num_points() != 4 or piece.area() != box.area():
+                    sys.exit(f"{gds}: a {name} shape {where} at {box} is not rectangular")
+                yield box
+
+    def line(name, left, bottom, right, top_edge):
+        return f"{name} {left * dbu:.3f} {bottom * dbu:.3f} {right * dbu:.3f} {top_edge * dbu:.3f}"
+
+    lines = []
+    for name, number in LAYERS.items():
+        metal = db.Region(top.begin_shapes_rec(drawing_layer(name, number))).merged()
         pin_layer = layout.find_layer(number, PIN)
         pins = db.Region(top.begin_shapes_rec(pin_layer)) if pin_layer is not None else db.Region()
         # a pin's own net continues inward from the pin: the top's wire to
         # the pin may touch it, so it is left out
         free = metal.not_interacting(pins)
         near_pins = inner_ends(pins, outline_points, dbu)
-        for polygon in ((free & band) - near_pins).merged().each():
-            for piece in polygon.decompose_trapezoids():
-                box = piece.bbox()
-                if piece.num_points() != 4 or piece.area() != box.area():
-                    sys.exit(f"{gds}: a {name} shape near the edge at {box} is not rectangular")
-                lines.append(f"{name} {box.left * dbu:.3f} {box.bottom * dbu:.3f} {box.right * dbu:.3f} {box.top * dbu:.3f}")
+        for box in rectangles((free & band) - near_pins, name, "near the edge"):
+            lines.append(line(name, box.left, box.bottom, box.right, box.top))
     inside = len(lines)
     grid = round(0.001 / dbu)
     for name, number in OUTSIDE_LAYERS.items():
-        drawing = layout.find_layer(number, DRAWING)
-        if drawing is None:
-            sys.exit(f"{gds}: no {name} drawing layer ({number}/{DRAWING})")
-        beyond = db.Region(top.begin_shapes_rec(drawing)) - outline
-        for polygon in beyond.merged().each():
-            for piece in polygon.decompose_trapezoids():
-                box = piece.bbox()
-                if piece.num_points() != 4 or piece.area() != box.area():
-                    sys.exit(f"{gds}: a {name} shape outside the outline at {box} is not rectangular")
-                left, bottom = (box.left // grid) * grid, (box.bottom // grid) * grid
-                right, top_edge = -((-box.right) // grid) * grid, -((-box.top) // grid) * grid
-                lines.append(f"{name} {left * dbu:.3f} {bottom * dbu:.3f} {right * dbu:.3f} {top_edge * dbu:.3f}")
+        beyond = db.Region(top.begin_shapes_rec(drawing_layer(name, number))) - outline
+        for box in rectangles(beyond, name, "outside the outline"):
+            lines.append(line(name, (box.left // grid) * grid, (box.bottom // grid) * grid,
+                              -((-box.right) // grid) * grid, -((-box.top) // grid) * grid))
     with open(out, "w") as handle:
         handle.write("".join(line + "\n" for line in lines))
     print(f"{inside} engine shapes within {depth} um of the edge, on no pin and over {PIN_CLEARANCE} um "
