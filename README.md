@@ -132,7 +132,8 @@ the whole die), the revisions as scripted ECOs with their patches, CI.
 Open:
 - M3.S.2 by the letter of the ASAP7 design rule manual (section 3.12: 25 nm
   between an edge of 36 nm or less and the side of a longer one), which
-  `make check-short-edges` measures over the whole die and fails on. The
+  `make check-short-edges` measures over the whole die and fails on (row
+  `check-short-edges:M3.S.2` in [signoff/pending](signoff/pending)). The
   base top's GDS breaks it at 6,624 places of the top's own and 1,075
   inside the engine's layout, at each of the eight engines (15,224 on the
   die, run K). Each is a power grid via stack's 34 nm M3 pad edge 20 or 21
