@@ -74,16 +74,6 @@ L (3fcf934). The top was laid out again from its floorplan for the last.
   own checks pass 10 of 11 (flat hold +2.9 ps at FF); the short-edge check
   fails on M3.S.2 at 7,697 places (1,073 in its engine, 6,624 in the top),
   with no M3.S.6 marker.
-- Earlier layouts since the mend: run J (564d2dd) left all three tops
-  SIGNOFF OPEN on their `tool:` rows alone, but their GDS broke M3.S.6 at
-  x 246.635, y 542.136 um, a top M3 wire's end 14 nm from the corner of
-  the engine's via stack pad, which lies outside the engine's L and which
-  the top's view did not show; the sign-off's DRC did not report it
-  (3fcf934 mends it, and the short-edge check measures it). Run I
-  (1f20a28) missed the own clock check (594.6 and 591.8 ps; 564d2dd mends
-  it); run G (c8cfa14) failed DRC at the tops on an M4 end-of-line pair
-  between a top wire and an engine wire (5faeb18 mends it); run F (9dee7f6)
-  missed the ring clock's insertion (c8cfa14 mends it).
 - CI: 13 of 13 steps in 530 s alone in a fresh clone of 54adda1 with an
   empty HOME, and in 1,360 s at 9f8c9ce at low priority beside the base
   top's sign-off.
@@ -95,7 +85,8 @@ holds run K's figures.
 | target | specification | base | eco1 | eco2 | run |
 | --- | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | PASS | PASS | PASS | run K |
-| top sign-off | SIGNOFF PASS, or OPEN on `tool:` rows | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run K |
+| top sign-off | SIGNOFF PASS | OPEN, `tool:` rows only | OPEN, `tool:` rows only (the base's and frozen) | OPEN, `tool:` rows only (the base's and frozen) | run K |
+| design rules | DRC with no class of error beyond a stock block's; M1 to M3 spacing at short edges (design rule manual, section 3.12) with no marker over the whole die | sign-off DRC passes; M3.S.2 at 7,699 places | 7,697 | 7,694 | sign-off drc and `make check-short-edges`, run K |
 | throughput, both ports saturated | at least 1,190 Mseg/s | 1,305 Mseg/s (ACK stream 1,334) | 1,305 (1,334) | 1,305 (1,334) | sign-off bench of each level, run K |
 | engine clock, routed | 1.176 ns at SS, hold at FF | setup +49.2 ps SS, hold +7.0 ps FF; shift +286.6 ps | +48.8, +7.0; +278.9 | +48.8, +6.9; +273.4 | engine sign-off slack, run K |
 | top clock, routed | 1.176 ns at SS, hold at FF | setup +120.4 ps SS (from the `cmd0_ready` input; outputs +134.3), hold +2.6 ps FF (func); shift +543.8 ps | same | same | top sign-off slack, run K |
@@ -133,7 +124,7 @@ Open:
 - M3.S.2 by the letter of the ASAP7 design rule manual (section 3.12: 25 nm
   between an edge of 36 nm or less and the side of a longer one), which
   `make check-short-edges` measures over the whole die and fails on (row
-  `check-short-edges:M3.S.2` in [signoff/pending](signoff/pending)). The
+  `check-short-edges` in [signoff/pending](signoff/pending)). The
   base top's GDS breaks it at 6,624 places of the top's own and 1,075
   inside the engine's layout, at each of the eight engines (15,224 on the
   die, run K). Each is a power grid via stack's 34 nm M3 pad edge 20 or 21
@@ -163,28 +154,27 @@ Open:
   `make signoff` in a fresh clone.
 
 Listed weaknesses: the top's hold at FF is +2.6 ps in the base top's
-sign-off and +2.9 ps in flat timing across both levels, down from +4.9 and
-+4.4 ps on the layout before 3fcf934, which moved with the new placement;
-the clock tree's insertion moves by some 10 to 40 ps between layouts with
-small placement changes (556.8 ps on `clk_core` now, 31 ps within the
-limit, and the top's own skew 50.7 ps against 58.8); the crossing race C2
-(ring reset as the core answers) is tested but was never seen to fail, even
-without its fix; mutant survivors that no test kills (engine: the first
-port's turn after a core reset, which the interface leaves free; top: a
-ring-settle bit that gives the same two hold cycles, address bit 8 against
-1024, the event merge's reset behind a ready tied high, and the ring node's
+sign-off and +2.9 ps in flat timing across both levels; the clock tree's
+insertion moves by some 10 to 40 ps between layouts with small placement
+changes (556.8 ps on `clk_core` now, 31 ps within the limit, and the top's
+own skew 50.7 ps against 58.8); the crossing race C2 (ring reset as the
+core answers) is tested but was never seen to fail, even without its fix;
+mutant survivors that no test kills (engine: the first port's turn after a
+core reset, which the interface leaves free; top: a ring-settle bit that
+gives the same two hold cycles, address bit 8 against 1024, the event
+merge's reset behind a ready tied high, and the ring node's
 `awaiting_return` set, a redundant return flag that needs metastability to
 matter); the mutant draw puts few mutants in the revisions' new logic; the
 engine flow under OpenROAD itself stops at its second global route on
 congestion beside the descriptor pins; the DRC deck samples windows (58 of
-289 on the engine and 533 of 2,664 on the top, run K) and takes the short-edge rules in looser forms,
-so rules other than the eighteen that `make check-short-edges` measures
-over the whole die are judged only in the windows it draws; the engine's
-hand-off LEF obstructs the L up to its outline, while its rails and via
-stacks reach 23 nm beyond the south and north edges (the top's own view
-obstructs them); the frozen check cannot judge a revision's top, whose
-keeping of the base's top rests on its construction and on the make's
-comparisons.
+289 on the engine and 533 of 2,664 on the top, run K) and takes the
+short-edge rules in looser forms, so rules other than the eighteen that
+`make check-short-edges` measures over the whole die are judged only in the
+windows it draws; the engine's hand-off LEF obstructs the L up to its
+outline, while its rails and via stacks reach 23 nm beyond the south and
+north edges (the top's own view obstructs them); the frozen check cannot
+judge a revision's top, whose keeping of the base's top rests on its
+construction and on the make's comparisons.
 
 ## Use
 
