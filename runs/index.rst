@@ -461,3 +461,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,356 cells
      - run K (OPEN on ``tool:`` rows alone, frozen among them; own checks 10 of 11: the short-edge check fails on M3.S.2)
+   * - 2026-12-24 928495f
+     - engine and top
+     - ``make signoff SIGNOFF_REVISIONS=base`` in a fresh clone (run L)
+     - +120.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 62,356 cells
+     - run L (the layout of record byte for byte; engine PASS, top OPEN on ``tool:`` rows alone; own checks 10 of 11)

@@ -150,8 +150,12 @@ Open:
 - The runs with the release bars (`--release`), not made on these layouts;
   they allow no open row, so each top's run would fail while its `tool:`
   rows stand.
-- Run K is hand calls of the same commands in the main build, not one
-  `make signoff` in a fresh clone.
+- Run K is hand calls of the same commands in the main build. For the
+  base, run L (`make signoff SIGNOFF_REVISIONS=base` in a fresh clone of
+  928495f, 2 h 16 min) rebuilt the layout of record byte for byte and gave
+  run K's verdicts and figures; its lock check compared nothing, since the
+  clone stood outside the project's folder. The revisions have no such
+  run.
 
 Listed weaknesses: the top's hold at FF is +2.6 ps in the base top's
 sign-off and +2.9 ps in flat timing across both levels; the clock tree's
