@@ -1,6 +1,6 @@
-======================================================
-Run L: the base from one make signoff in a fresh clone
-======================================================
+===============================================
+Run L: make signoff in a fresh clone of 928495f
+===============================================
 
 Class: reproduction. Run K was made by hand calls in the main build. Run L
 rebuilds the base from a fresh clone of commit 928495f with an empty build
@@ -80,4 +80,34 @@ The clone stood outside the project's folder, where the specification's
 locked limits are not found, so the lock check of both runs is "not
 applicable" and compared nothing. In the main checkout at 928495f, whose
 ``signoff/`` is the clone's, ``signoff run --only lock`` passes for all
-six configurations. The revisions eco1 and eco2 are not part of this run.
+six configurations.
+
+The revisions
+=============
+
+A second call in the same clone, once the first had ended, ran the
+revisions on the views that the first had built (make found them up to
+date):
+
+.. code-block:: text
+
+   make signoff "SIGNOFF_REVISIONS=eco1 eco2" SIGNOFF_OPTIONS=--record THREADS=8
+
+.. code-block:: text
+
+   rxe_engine_eco1: SIGNOFF PASS rxe_engine_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   rxe_engine_eco2: SIGNOFF PASS rxe_engine_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   rxe_top_eco1: SIGNOFF OPEN rxe_top_eco1-ring (not signed off): 24 passed; open: frozen, power, ir, clocks; not applicable: lock, macros, antenna, rebuilt, faults, record
+   rxe_top_eco2: SIGNOFF OPEN rxe_top_eco2-ring (not signed off): 24 passed; open: frozen, power, ir, clocks; not applicable: lock, macros, antenna, rebuilt, faults, record
+
+The block-view runs of both revision tops pass power (381.6 and 381.8 mW)
+and IR and open on macros alone, as in run K. The own checks of eco2 pass
+10 of 11, and the short-edge check fails on M3.S.2 at 7,694 places (1,070
+in the engine), run K's figure; flat hold +2.9 ps at FF, clock insertion
+556.8 and 541.2 ps. The figures that these runs recorded are run K's to the
+last digit.
+
+The own checks of eco1 had not ended when the session's runs were stopped,
+three hours into the second call (they were in flat timing, the third of
+eleven), so this run has no verdict for them. Run K's hand call of them on
+the same GDS stands (10 of 11).

@@ -471,3 +471,13 @@ records beside this file give the paths, the diagnosis and the fix.
      - 0
      - 62,356 cells
      - run L (the layout of record byte for byte; engine PASS, top OPEN on ``tool:`` rows alone; own checks 10 of 11)
+   * - 2026-12-24 928495f
+     - eco1 and eco2, engines and tops
+     - ``make signoff SIGNOFF_REVISIONS="eco1 eco2"`` in the same clone (run L)
+     - +48.8 / +120.4
+     - 0
+     - +6.9 / +2.6
+     - 0
+     - 0
+     - 22,586 and 22,667 / 62,356 cells
+     - run L (engines PASS, tops OPEN on ``tool:`` rows alone, frozen among them; eco2's own checks 10 of 11; eco1's not ended)

@@ -74,7 +74,7 @@ L (3fcf934). The top was laid out again from its floorplan for the last.
   own checks pass 10 of 11 (flat hold +2.9 ps at FF); the short-edge check
   fails on M3.S.2 at 7,697 places (1,073 in its engine, 6,624 in the top),
   with no M3.S.6 marker.
-- CI: 13 of 13 steps in 530 s alone in a fresh clone of 54adda1 with an
+- CI: 13 of 13 steps in 545 s alone in a fresh clone of 928495f with an
   empty HOME, and in 1,360 s at 9f8c9ce at low priority beside the base
   top's sign-off.
 
@@ -154,8 +154,10 @@ Open:
   base, run L (`make signoff SIGNOFF_REVISIONS=base` in a fresh clone of
   928495f, 2 h 16 min) rebuilt the layout of record byte for byte and gave
   run K's verdicts and figures; its lock check compared nothing, since the
-  clone stood outside the project's folder. The revisions have no such
-  run.
+  clone stood outside the project's folder. A second `make signoff` for
+  eco1 and eco2 in that clone gave run K's verdicts and figures for their
+  engines and tops and for eco2's own checks; eco1's own checks had not
+  ended when the runs were stopped.
 
 Listed weaknesses: the top's hold at FF is +2.6 ps in the base top's
 sign-off and +2.9 ps in flat timing across both levels; the clock tree's
@@ -184,7 +186,7 @@ construction and on the make's comparisons.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, the short-edge deck's drawn cases, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (13 of 13 passed in 8.8 minutes alone in a fresh clone of 54adda1 with an empty HOME, and in 22.7 minutes at 9f8c9ce at low priority beside a top's sign-off) |
+| `make ci` | the test command: bench, coverage and mutants through sign-off, model self-test, six-engine test, the short-edge deck's drawn cases, four-state reset check, synthesis, engine flow through placement, equivalence, early sign-off of both levels, floorplan check, in three groups side by side (13 of 13 passed in 9.1 minutes alone in a fresh clone of 928495f with an empty HOME, and in 22.7 minutes at 9f8c9ce at low priority beside a top's sign-off) |
 | `make signoff` | every level and revision from its sources to GDS, the sign-off of the six configurations into `build/signoff/` (the engines side by side, then the tops one at a time, with the block-view runs of each top and the own checks of each revision beside them), and every verdict at the end; about 2 h 20 min for the base alone (`SIGNOFF_REVISIONS=base`) and 5 h 59 min and 5 h 46 min for all three revisions in runs D and E (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv`); the own checks now take one timing session at a time, about an hour each beside the tops in run E, which by run E's times ends the second lane about when the last top ends |
 | `make signoff-excerpts` | after `make signoff`, short excerpts of every configuration's report (timing, IR, power, equivalence, frozen items, goals; the block-view runs' power, IR and macros) into `runs/excerpts/` (`EXCERPT_RUN` names the run in each file's header) |
 | `make checks` | the own checks of the routed layouts: scan shift through every chain, flat timing, utilization, channels, SLVT share, clock trees, IR split, the reserves for the ECOs, and M1 to M3 spacing at short edges over the whole top GDS (`make check-short-edges`, some 23 minutes and 8 GB) |
