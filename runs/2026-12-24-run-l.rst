@@ -4,7 +4,8 @@ Run L: make signoff in a fresh clone of 928495f
 
 Class: reproduction. Run K was made by hand calls in the main build. Run L
 rebuilds the base from a fresh clone of commit 928495f with an empty build
-folder, by the one command that the README gives, with THREADS=8:
+folder, by the README's sign-off command for the base alone, with
+THREADS=8:
 
 .. code-block:: text
 

@@ -464,12 +464,12 @@ records beside this file give the paths, the diagnosis and the fix.
    * - 2026-12-24 928495f
      - engine and top
      - ``make signoff SIGNOFF_REVISIONS=base`` in a fresh clone (run L)
-     - +120.4
+     - +49.2 / +120.4
      - 0
-     - +2.6
+     - +7.0 / +2.6
      - 0
      - 0
-     - 62,356 cells
+     - 22,503 / 62,356 cells
      - run L (the layout of record byte for byte; engine PASS, top OPEN on ``tool:`` rows alone; own checks 10 of 11)
    * - 2026-12-24 928495f
      - eco1 and eco2, engines and tops
